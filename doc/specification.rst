@@ -1,0 +1,461 @@
+bulwark-otdr specification
+==========================
+
+bulwark-otdr is the detection path of a coherent OTDR monitoring ASIC for
+submarine line monitoring. The receiver delivers two polarizations of IF
+samples, two samples per polarization per clock cycle. Four copies of the tone
+partition ``otdr_tone`` each mix one probe tone to baseband, decimate it by 16
+and correlate it with a programmable binary code. The combiner partition
+``otdr_combiner`` turns the eight tone-polarization results of each 0.8 m range
+bin into one weighted, normalized power and averages it over up to 65,536
+shots in SRAM. The top level ``otdr_top`` holds the input registers, the
+stations between the partitions, the shot sequencer, the register block and
+the AXI4-Lite port through which the host programs the block and reads the
+trace.
+
+The ports and registers seen by a user are specified in the interface
+document. This document gives the arithmetic, the timing and the physical plan.
+The reference model in ``model/`` follows it bit for bit.
+
+Levels
+------
+
+========================  ===================  ==========================
+level                     instances            planned cells
+========================  ===================  ==========================
+``otdr_top``              1                    11,000 of its own
+``otdr_tone``             ``u_tone0`` .. 3     23,000 each
+``otdr_combiner``         ``u_combiner``       19,000 plus 8 SRAMs
+========================  ===================  ==========================
+
+``CODE_CHIPS``, the correlator length, is a parameter of ``otdr_tone`` with an
+accepted range of 24 to 40. It is set once from the first synthesis and is not
+overridden at instantiation. The value in force, and the counts that chose it,
+are recorded in the run records.
+
+Clocks
+------
+
+=============  ==========================  =========  =======================================
+clock          source                      period     use
+=============  ==========================  =========  =======================================
+``clk``        port ``clk``                1.0 ns     tones, combiner, stations, sequencer
+``axi_clk``    ``clock_divider`` in top    2.0 ns     AXI4-Lite slave, register block, trace bridge
+``axi_aclk``   output port ``axi_aclk``    2.0 ns     ``axi_clk`` forwarded to the host fabric
+=============  ==========================  =========  =======================================
+
+``axi_clk`` is ``clk`` divided by two. Its rising edge coincides with every
+second rising edge of ``clk``, and its high phase always lasts exactly one
+``clk`` period. Paths between ``clk`` and ``axi_clk`` are ordinary timed paths
+with no synchronizer and no exception. The divider gives the ``clk`` domain a
+phase signal that is high in the ``clk`` cycle that ends with a rising edge of
+``axi_clk``.
+
+Two rules keep the crossing exact:
+
+* A ``clk`` signal that an ``axi_clk`` register reads is held for at least two
+  ``clk`` cycles, or until the ``axi_clk`` side acknowledges it.
+* A request from the ``axi_clk`` side lasts one ``axi_clk`` cycle, which is two
+  ``clk`` cycles, and the ``clk`` side takes it on exactly one edge, selected by
+  the phase signal.
+
+In shift mode (``test_mode`` = 1) ``axi_clk`` follows ``clk`` through a
+multiplexer in the divider wrapper, so every register shifts at the 10 ns test
+clock.
+
+Resets
+------
+
+Every functional register resets synchronously, because the kit's scan flops
+have no asynchronous reset. Both reset pins are active low and enter through
+``reset_sync`` wrappers. Each wrapper is a two-stage synchronizer on ``clk``
+that synchronizes assertion as well as release, so that no reset, divider stop
+or crossing ever starts between clock edges. The synchronizer flops are plain
+flops and stay out of the scan chains. ``clk`` must run while either reset is
+asserted.
+
+``rst_n`` is the block reset. Two ``clk`` edges after it is sampled low, the
+core domain is in reset. The divider then gives four more rising edges of
+``axi_clk`` with the AXI domain in reset, so that every AXI register clears
+while it still has a clock, and stops with ``axi_clk`` and ``axi_aclk`` low
+after a complete high phase. After release, the divider starts first and the AXI
+domain stays in reset for four rising edges of ``axi_clk``. The core domain is
+released together with the AXI domain, so no request that was held in an AXI
+register before the reset can reach the core. The AXI outputs
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low during the whole sequence.
+
+``rst_n`` resets every configuration register, the acquisition state (busy,
+done, errors and counters), the tones, the combiner and the AXI domain. The
+contents of the SRAMs are not reset.
+
+``axi_aresetn`` is the AXI domain's own reset. It resets the AXI4-Lite slave
+and the trace bridge only. Configuration, status and any acquisition in the
+core domain are not affected, so an acquisition continues through an
+``axi_aresetn`` pulse and ends normally.
+
+==================  ===============================  ==========================================
+reset               minimum assertion                what must clear
+==================  ===============================  ==========================================
+``rst_n``           16 ``clk`` cycles                synchronizer (2), AXI clearing edges (8),
+                                                     margin; every pipeline is overwritten by
+                                                     its synchronous reset in one edge
+``axi_aresetn``     4 ``axi_aclk`` cycles            synchronizer (2 ``clk``) and two AXI edges
+==================  ===============================  ==========================================
+
+A reset shorter than its minimum is not supported. A transfer cut by either
+reset ends with the slave idle. The trace bridge and the combiner use a
+four-phase handshake, and the bridge raises a new request only while
+``trace_valid`` is low, so a read that a reset cuts can never deliver its data
+to a later read, whatever the reset length.
+
+Every clock gate is held open while its domain is in reset, so that the reset
+reaches the registers behind it.
+
+Tone partition
+--------------
+
+Samples
+~~~~~~~
+
+``smp_x`` and ``smp_y`` each carry two signed 10-bit samples per cycle. Bits
+9:0 hold the earlier sample (index 2k) and bits 19:10 the later one (index
+2k + 1). ``smp_marker`` marks the cycle whose sample 0 is the first sample of
+a shot. Within a shot, sample ``i`` counts from 0 at the marked sample.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+The NCO is a 32-bit phase accumulator. The phase of sample ``i`` is
+``phi(i) = i * cfg_nco_step mod 2**32``, so the NCO restarts at phase 0 at each
+marker. The upper ten bits of the phase, ``j = phi >> 22``, address a
+quarter-wave table of 256 entries::
+
+    T[k] = round(511 * sin(2 * pi * (k + 0.5) / 1024)),  k = 0 .. 255
+
+    S(j) =  T[j mod 256]            for j in   0 .. 255
+            T[255 - (j mod 256)]    for j in 256 .. 511
+           -T[j mod 256]            for j in 512 .. 767
+           -T[255 - (j mod 256)]    for j in 768 .. 1023
+
+    sin = S(j),  cos = S((j + 256) mod 1024)
+
+Each of the four samples of a cycle (two per polarization) is mixed to
+baseband with ``I = x * cos`` and ``Q = -(x * sin)``, both exact signed 19-bit
+products. This gives four real streams, XI, XQ, YI and YQ, at two samples per
+cycle.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Each stream ``u`` passes a four-stage CIC filter with decimation 16. With
+``u[i] = 0`` for ``i < 0``::
+
+    H(z) = ((1 - z**-16) / (1 - z**-1))**4
+    v = h * u                   (full precision, 35-bit signed)
+    x[n] = v[16 n + 15],  n = 0, 1, 2, ...
+
+The filter is built as a 2-to-1 polyphase front end
+``(1 + z**-1)**4`` evaluated once per cycle on the odd samples, followed by a
+four-stage CIC with decimation 8 at one sample per cycle. Its gain is
+``2**16``. The marker restarts both sections from a zero state and sets the
+decimation phase, so ``x[0]`` is formed from samples 0 to 15 of the shot.
+
+The correlator input is ``c[n] = sat15(x[n] >>> (20 - cfg_shift))``, where
+``>>>`` is an arithmetic shift (rounding toward minus infinity), ``cfg_shift``
+is 0 to 15, and ``sat15`` clamps to -16,384 .. 16,383.
+
+Correlator
+~~~~~~~~~~
+
+Each stream is correlated with the programmed code of ``CODE_CHIPS`` chips,
+where chip ``k`` weighs +1 when ``cfg_code[k]`` is 1 and -1 when it is 0. With
+``c[m] = 0`` for ``m < 0``::
+
+    y[n] = sat20( sum over k = 0 .. CODE_CHIPS-1 of ( cfg_code[k] ? c[n-k] : -c[n-k] ) )
+
+``sat20`` clamps to -524,288 .. 524,287. The sum is formed at full precision
+(21 bits for 40 chips) and saturated once. The correlator is built in
+transposed form: ``CODE_CHIPS`` partial sums are updated once per decimated
+sample, behind a clock gate that opens once every 8 cycles.
+
+Results
+~~~~~~~
+
+Result ``n`` of a shot is the range bin ``n``. The output register holds
+``res_data = {YQ, YI, XQ, XI}``, each ``y[n]`` of its stream at 20 bits, with
+``res_valid`` high for one cycle and ``res_first`` high with result 0. Results
+follow every 8 cycles until the next marker. After a marker the tone gives no
+further result of the previous shot. A tone gives no result before its first
+marker after reset.
+
+A signal that enters the window of range bins at distance ``d`` appears about
+``CODE_CHIPS`` results later, one result for the CIC's delay and
+``CODE_CHIPS - 1`` for the code. This bin offset, ``BIN_OFFSET`` =
+``CODE_CHIPS``, is added by the top to the host's window position.
+
+Combiner partition
+------------------
+
+Alignment and window
+~~~~~~~~~~~~~~~~~~~~
+
+The combiner's input registers capture the four result buses. All four valid
+flags, and all four first-bin flags, must be equal in every cycle. Any
+difference sets the sticky alignment error, which is cleared by the next
+acquisition start.
+
+A bin counter restarts at 0 with the first-bin flag and counts every result.
+Bin ``n`` is inside the window when
+``cfg_window <= n < cfg_window + 1024``, and its window bin is
+``b = n - cfg_window``. Only window bins are processed.
+
+Channels and power
+~~~~~~~~~~~~~~~~~~
+
+Channel ``c`` = 0 .. 7 is tone ``c / 2`` (integer division) and polarization
+``c mod 2``, with polarization 0 taking ``(I, Q) = (XI, XQ)`` and polarization
+1 taking ``(YI, YQ)``. The channels of a bin are processed one per cycle in
+that order. The power of a channel is::
+
+    p = min((I*I + Q*Q) >> 23, 65535)
+
+Running mean
+~~~~~~~~~~~~
+
+Each channel of each window bin has a 16-bit mean ``m`` in the mean SRAMs.
+With ``s = cfg_mean_shift`` (0 to 15) and a dither ``d`` of ``s`` bits::
+
+    first shot of an acquisition:  m' = p
+    later shots:                   m' = m + ((p - m + d) >>> s)
+
+Because ``d`` lies in 0 .. 2**s - 1, the step is unbiased and ``m'`` always
+lies between ``m`` and ``p``, so no clamp is needed. The dither is the low
+``s`` bits of a 16-bit LFSR, taken before the LFSR advances. The LFSR is set
+to 0xACE1 at every acquisition start and advances once for every channel of
+every processed window bin, in the first shot too::
+
+    lfsr' = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}
+
+Weight, normalization and average
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``r`` the channel's noise reciprocal ``cfg_noise_recip`` (16 bits)::
+
+    w = (m' * r) >> 16
+    S = sum over the 8 channels of w * p      (35 bits)
+    W = sum over the 8 channels of w          (19 bits)
+    v = 0 if W = 0, else floor(S / W)         (16 bits)
+
+``v`` never exceeds the largest ``p`` of the bin. The bin's 32-bit average
+word ``A`` is then updated::
+
+    first shot of an acquisition:  A' = v
+    later shots:                   A' = A + v
+
+After 65,536 shots ``A`` is at most 65,536 * 65,535, so it cannot wrap.
+
+Memories
+~~~~~~~~
+
+==================  =====  ===========================================  =========
+macro               count  holds                                        word
+==================  =====  ===========================================  =========
+fakeram_256x128     4      means, channel ``c`` in bits 16c+15 .. 16c   128 bits
+fakeram7_256x32     4      average ``A`` of the bin                     32 bits
+==================  =====  ===========================================  =========
+
+Window bin ``b`` lives in bank ``b[9:8]`` at address ``b[7:0]`` of both kinds.
+Both macros are single-port with a one-cycle read. Every access of the bin
+schedule has a fixed cycle in the 8-cycle slot of its bin, and each macro kind
+sees one read and one write per slot. A bin is visited once per shot, so a read
+can never meet the write of the same address within a shot. The remaining
+cycles serve trace reads (see the trace port below). The SRAM timing views are
+typical only, so every timing figure through them carries a 10% derate and is
+an estimate.
+
+Shots and acquisition
+~~~~~~~~~~~~~~~~~~~~~
+
+``acq_start`` is a one-cycle pulse from the top. It clears the combiner's shot
+count, its sticky errors and its LFSR, and makes the next shot the first shot.
+A shot starts with a first-bin flag and ends when window bin 1023 has been
+written to the average SRAM. A first-bin flag that arrives before the shot
+ends cuts the shot: the shot counts as ended, the sticky window-cut error is
+set, and the new shot starts. ``acq_done`` pulses for one cycle at every shot
+end, and ``acq_shots`` counts the shots ended since ``acq_start``.
+``acq_busy`` is high from a first-bin flag to its shot's end.
+
+Trace port
+~~~~~~~~~~
+
+``trace_req``, ``trace_addr``, ``trace_valid`` and ``trace_data`` form a
+four-phase handshake between the top's trace bridge (``axi_clk``) and the
+combiner (``clk``). The bridge sets ``trace_addr`` and raises ``trace_req``
+while ``trace_valid`` is low, and holds both until ``trace_valid`` is high.
+The combiner takes the request once, reads the SRAM in a free cycle of the bin
+schedule, and raises ``trace_valid`` with ``trace_data``. It holds both until
+``trace_req`` falls, then lowers ``trace_valid``.
+
+``trace_addr[9:0]`` is the window bin. With ``trace_addr[10]`` = 0 the read
+returns the bin's average word ``A``. With ``trace_addr[10]`` = 1 it returns
+two means of the bin, ``{m[2k+1], m[2k]}`` for ``k = cfg_trace_pair``. A read
+returns the SRAM word as it stands: during an acquisition, a bin already
+processed in the current shot includes that shot, and any other bin does not.
+Before the first acquisition after power-up the words are undefined.
+
+Top level
+---------
+
+Pipeline and fixed latencies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ===========================================  =====================
+cycle  register                                     instance
+=====  ===========================================  =====================
+1      input registers at the west edge             ``u_input``
+2      sample station of the tone's column          ``u_sample_near``, ``u_sample_far``
+3      tone input register                          ``u_toneN``
+=====  ===========================================  =====================
+
+All four tone input registers load the same sample in the same cycle, three
+cycles after the ADC pins. Each tone result bus passes one station
+(``u_result_stationN``) and is captured by the combiner's input register two
+cycles after the tone's output register, equally for all four tones.
+
+The tone's latency ``LT`` from the capture of the marked sample in its input
+register to ``res_first`` in its output register is fixed by the RTL, and the
+total latency from the capture of an accepted marker in the top's input
+register to the combiner's capture of ``res_first`` is ``LT + 4``. The top
+measures this latency at every accepted marker and gives it to the host as
+``MARKER_LATENCY``. The value of ``LT`` is stated in the interface document.
+
+Shot sequencer
+~~~~~~~~~~~~~~
+
+An accepted start issues ``SHOTS + 1`` triggers. ``tx_trigger`` is high for
+one cycle, first in the cycle after the start is taken and then every
+``PERIOD`` cycles. A trigger is outstanding from the cycle after it until a
+marker is accepted or ``PERIOD`` cycles have passed. ``adc_marker`` is accepted
+only while a trigger is outstanding, and only the accepted marker is passed to
+the tones. A trigger that times out counts as a missed shot and sets the
+sticky missed-shot error. A marker with no trigger outstanding is ignored.
+
+The acquisition is busy from the accepted start until every trigger has been
+resolved (marker or time-out) and the combiner has ended as many shots as
+markers were accepted. The done bit is set at that moment and cleared by the
+next accepted start. ``SHOT_COUNT`` gives the shots ended, so the host can
+divide the averages by the true number of shots when markers were missed.
+
+A start is refused unless the acquisition is idle, ``PERIOD`` is a multiple of
+8, and the window ends before the next marker::
+
+    8 * (WINDOW + BIN_OFFSET + 1024) <= PERIOD
+
+The combiner's window start is ``cfg_window = WINDOW + BIN_OFFSET``.
+
+Partition ports
+---------------
+
+Every partition has ``clk``, ``rst_n`` (synchronized by the top, active low),
+``test_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``. The scan
+ports are declared in the RTL, with ``scan_out`` tied low until the chains are
+stitched in the layout.
+
+===================  ==========================  ====  ==========================================
+partition            port                        dir   function
+===================  ==========================  ====  ==========================================
+``otdr_tone``        ``smp_x[19:0]``             in    X samples from the sample station
+                     ``smp_y[19:0]``             in    Y samples
+                     ``smp_marker``              in    accepted marker
+                     ``res_data[79:0]``          out   ``{YQ, YI, XQ, XI}``, 20 bits each
+                     ``res_valid``               out   result valid, one cycle in 8
+                     ``res_first``               out   result 0 of a shot
+                     ``cfg_nco_step[31:0]``      in    NCO phase step per sample
+                     ``cfg_code[CODE_CHIPS-1:0]`` in   correlator code, chip ``k`` in bit ``k``
+                     ``cfg_shift[3:0]``          in    correlator input gain
+``otdr_combiner``    ``resN_data[79:0]``         in    result bus of tone ``N`` (N = 0 .. 3)
+                     ``resN_valid``              in    result valid of tone ``N``
+                     ``resN_first``              in    first-bin flag of tone ``N``
+                     ``acq_start``               in    one-cycle acquisition start
+                     ``acq_busy``                out   a shot is being accumulated
+                     ``acq_done``                out   one-cycle pulse at each shot end
+                     ``acq_shots[16:0]``         out   shots ended since ``acq_start``
+                     ``acq_align_error``         out   sticky alignment error
+                     ``acq_cut_error``           out   sticky window-cut error
+                     ``cfg_window[20:0]``        in    first bin of the window (``WINDOW + BIN_OFFSET``)
+                     ``cfg_mean_shift[3:0]``     in    running mean shift ``s``
+                     ``cfg_noise_recip[127:0]``  in    channel ``c`` in bits 16c+15 .. 16c
+                     ``cfg_trace_pair[1:0]``     in    channel pair for mean reads
+                     ``trace_req``               in    trace read request
+                     ``trace_addr[10:0]``        in    ``{select, window bin}``
+                     ``trace_data[31:0]``        out   trace word
+                     ``trace_valid``             out   trace word valid
+===================  ==========================  ====  ==========================================
+
+``cfg_*`` ports are static while an acquisition is busy. They are driven from
+``axi_clk`` registers and timed as ``clk`` paths of one cycle.
+
+Top instances
+-------------
+
+================================  ==================  ===========================================
+instance                          module              function
+================================  ==================  ===========================================
+``u_reset``                       ``reset_control``   reset synchronizers and reset sequence
+``u_clock_divider``               ``clock_divider``   ``axi_clk`` and its phase signal
+``u_input``                       ``input_register``  ADC input and trigger output registers
+``u_sample_near``, ``u_sample_far``  ``sample_station``  sample bus stations of the two tone columns
+``u_result_station0`` .. 3        ``result_station``  result bus stations
+``u_sequencer``                   ``shot_sequencer``  triggers, markers, busy and done
+``u_registers``                   ``register_block``  configuration and status
+``u_axi``                         ``axi_slave``       AXI4-Lite slave
+``u_trace_bridge``                ``trace_bridge``    AXI trace reads to the combiner
+``u_tone0`` .. ``u_tone3``        ``otdr_tone``       tone partitions
+``u_combiner``                    ``otdr_combiner``   combiner partition
+================================  ==================  ===========================================
+
+Floorplan
+---------
+
+The outline is about twice as wide as tall. The combiner sits east of the west
+strip, and the four tones east of it in two rows and two columns: ``u_tone0``
+(north) and ``u_tone1`` (south, mirrored in y) form the near column,
+``u_tone2`` and ``u_tone3`` the far column. A strip along the north edge holds
+the AXI slave, register block, sequencer and trace bridge. Channel ``a`` lies
+between the combiner and the near column, channel ``c`` between the columns,
+and channel ``b`` between the rows. Stations and repeaters stand only in the
+strips and channels, and a plain channel is at most 12 um wide.
+
+Partition pins: ``smp_*`` and ``res_*`` on the tone's west edge, ``cfg_*``,
+``clk``, ``rst_n`` and test pins on its south edge, which faces channel ``b``
+in every copy. The combiner has ``res*`` on its east edge and ``trace_*``,
+``acq_*`` and ``cfg_*`` on its north edge. Partition sizes follow from their
+synthesized cell area at 54% (tone) and 52% (combiner) utilization, where
+utilization is standard-cell area over core area less macro area. The derived
+sizes are recorded in the run records.
+
+Routing uses M1 to M6 in the partitions, with M6 straps kept outside the third
+of M6 tracks that the top reserves over each partition, and M1 to M7 at the
+top. M6 is horizontal and M7 vertical. Far-tone buses cross the near tones on
+the reserved M6 tracks and are re-driven in channels ``a`` and ``c``. M8 and M9
+carry power only.
+
+Power
+-----
+
+Each partition has M1 and M2 rails, M5 straps and M6 straps that are its power
+pins. The top drops M7 straps onto the partitions' M6 pins and the strips'
+grids, and carries an M8 and M9 mesh fed from a bump array on M9, with VDD and
+VSS bumps alternating and each rail on a 50 um grid. The 3% static drop is
+shared as 2.0% at the top and 1.0% in each partition. SRAM power is taken as
+5 mW per fakeram_256x128 and 2 mW per fakeram7_256x32.
+
+Test
+----
+
+Every functional flop is a scan flop. Each partition has four chains, each
+ending in a lockup latch, and the top stitches them with its own flops into
+eight chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. Clock gates are
+ICG cells whose test enable is ``scan_en`` or ``test_mode``. No chain ends on a
+synchronizer's first stage. SLVT cells are at most 25% of each level's cells.
