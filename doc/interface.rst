@@ -8,36 +8,41 @@ resource. The arithmetic behind the trace is given in the specification.
 Top ports
 ---------
 
-================================  ====  =====  ===========  ==============================================
-port                              dir   bits   clock        function
-================================  ====  =====  ===========  ==============================================
-``clk``                           in    1                   core clock, 1.0 GHz
-``rst_n``                         in    1      async        block reset, active low
-``adc_x``                         in    20     ``clk``      X samples, sample 0 in bits 9:0, signed
-``adc_y``                         in    20     ``clk``      Y samples, sample 0 in bits 9:0, signed
-``adc_marker``                    in    1      ``clk``      first sample of a shot is sample 0 of this cycle
-``tx_trigger``                    out   1      ``clk``      one-cycle shot trigger to the transmitter
-``axi_aclk``                      out   1                   ``clk`` / 2, clock of the host's AXI port
-``axi_aresetn``                   in    1      async        AXI reset, active low
-``s_axi_awaddr``                  in    16     ``axi_aclk`` write address (byte)
-``s_axi_awprot``                  in    3      ``axi_aclk`` ignored
-``s_axi_awvalid``, ``awready``    in,out 1     ``axi_aclk`` write address handshake
-``s_axi_wdata``                   in    32     ``axi_aclk`` write data
-``s_axi_wstrb``                   in    4      ``axi_aclk`` byte strobes; only 4'hF is accepted
-``s_axi_wvalid``, ``wready``      in,out 1     ``axi_aclk`` write data handshake
-``s_axi_bresp``                   out   2      ``axi_aclk`` write response
-``s_axi_bvalid``, ``bready``      out,in 1     ``axi_aclk`` write response handshake
-``s_axi_araddr``                  in    16     ``axi_aclk`` read address (byte)
-``s_axi_arprot``                  in    3      ``axi_aclk`` ignored
-``s_axi_arvalid``, ``arready``    in,out 1     ``axi_aclk`` read address handshake
-``s_axi_rdata``                   out   32     ``axi_aclk`` read data
-``s_axi_rresp``                   out   2      ``axi_aclk`` read response
-``s_axi_rvalid``, ``rready``      out,in 1     ``axi_aclk`` read data handshake
-``test_mode``                     in    1      static       1 in every test mode
-``scan_en``                       in    1      ``clk``      1 while shifting
-``scan_in``                       in    8      ``clk``      scan chain inputs
-``scan_out``                      out   8      ``clk``      scan chain outputs
-================================  ====  =====  ===========  ==============================================
+=================  ===  ====  ============  ================================================
+port               dir  bits  clock         function
+=================  ===  ====  ============  ================================================
+``clk``            in   1                   core clock, 1.0 GHz
+``rst_n``          in   1     async         block reset, active low
+``adc_x``          in   20    ``clk``       X samples, sample 0 in bits 9:0, signed
+``adc_y``          in   20    ``clk``       Y samples, sample 0 in bits 9:0, signed
+``adc_marker``     in   1     ``clk``       first sample of a shot is sample 0 of this cycle
+``tx_trigger``     out  1     ``clk``       one-cycle shot trigger to the transmitter
+``axi_aclk``       out  1                   ``clk`` / 2, clock of the host's AXI port
+``axi_aresetn``    in   1     async         AXI reset, active low
+``s_axi_awaddr``   in   16    ``axi_aclk``  write address (byte)
+``s_axi_awprot``   in   3     ``axi_aclk``  ignored
+``s_axi_awvalid``  in   1     ``axi_aclk``  write address valid
+``s_axi_awready``  out  1     ``axi_aclk``  write address ready
+``s_axi_wdata``    in   32    ``axi_aclk``  write data
+``s_axi_wstrb``    in   4     ``axi_aclk``  byte strobes; only 4'hF is accepted
+``s_axi_wvalid``   in   1     ``axi_aclk``  write data valid
+``s_axi_wready``   out  1     ``axi_aclk``  write data ready
+``s_axi_bresp``    out  2     ``axi_aclk``  write response
+``s_axi_bvalid``   out  1     ``axi_aclk``  write response valid
+``s_axi_bready``   in   1     ``axi_aclk``  write response ready
+``s_axi_araddr``   in   16    ``axi_aclk``  read address (byte)
+``s_axi_arprot``   in   3     ``axi_aclk``  ignored
+``s_axi_arvalid``  in   1     ``axi_aclk``  read address valid
+``s_axi_arready``  out  1     ``axi_aclk``  read address ready
+``s_axi_rdata``    out  32    ``axi_aclk``  read data
+``s_axi_rresp``    out  2     ``axi_aclk``  read response
+``s_axi_rvalid``   out  1     ``axi_aclk``  read data valid
+``s_axi_rready``   in   1     ``axi_aclk``  read data ready
+``test_mode``      in   1     static        1 in every test mode
+``scan_en``        in   1     ``clk``       1 while shifting
+``scan_in``        in   8     ``clk``       scan chain inputs
+``scan_out``       out  8     ``clk``       scan chain outputs
+=================  ===  ====  ============  ================================================
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. A signed sample
 is two's complement.

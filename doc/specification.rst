@@ -280,9 +280,11 @@ Shots and acquisition
 ``acq_start`` is a one-cycle pulse from the top. It clears the combiner's shot
 count, its sticky errors and its LFSR, and makes the next shot the first shot.
 A shot starts with a first-bin flag and ends when window bin 1023 has been
-written to the average SRAM. A first-bin flag that arrives before the shot
-ends cuts the shot: the shot counts as ended, the sticky window-cut error is
-set, and the new shot starts. ``acq_done`` pulses for one cycle at every shot
+written to the average SRAM. A first-bin flag that arrives before window bin
+1023 of the current shot has arrived cuts the shot: the shot counts as ended,
+the sticky window-cut error is set, and the new shot starts. A first-bin flag
+that arrives after window bin 1023 but while that bin is still in the pipeline
+is normal at the shortest period, and the shot ends when the bin is written. ``acq_done`` pulses for one cycle at every shot
 end, and ``acq_shots`` counts the shots ended since ``acq_start``.
 ``acq_busy`` is high from a first-bin flag to its shot's end.
 
@@ -335,8 +337,10 @@ Shot sequencer
 
 An accepted start issues ``SHOTS + 1`` triggers. ``tx_trigger`` is high for
 one cycle, first in the cycle after the start is taken and then every
-``PERIOD`` cycles. A trigger is outstanding from the cycle after it until a
-marker is accepted or ``PERIOD`` cycles have passed. ``adc_marker`` is accepted
+``PERIOD`` cycles. A trigger issued in cycle ``t`` is outstanding in cycles
+``t + 1`` to ``t + PERIOD - 1``, counted at the input register's capture of
+``adc_marker``, until a marker is accepted. A marker captured in cycle
+``t + PERIOD`` or later belongs to the next trigger. ``adc_marker`` is accepted
 only while a trigger is outstanding, and only the accepted marker is passed to
 the tones. A trigger that times out counts as a missed shot and sets the
 sticky missed-shot error. A marker with no trigger outstanding is ignored.
@@ -362,36 +366,36 @@ Every partition has ``clk``, ``rst_n`` (synchronized by the top, active low),
 ports are declared in the RTL, with ``scan_out`` tied low until the chains are
 stitched in the layout.
 
-===================  ==========================  ====  ==========================================
-partition            port                        dir   function
-===================  ==========================  ====  ==========================================
-``otdr_tone``        ``smp_x[19:0]``             in    X samples from the sample station
-                     ``smp_y[19:0]``             in    Y samples
-                     ``smp_marker``              in    accepted marker
-                     ``res_data[79:0]``          out   ``{YQ, YI, XQ, XI}``, 20 bits each
-                     ``res_valid``               out   result valid, one cycle in 8
-                     ``res_first``               out   result 0 of a shot
-                     ``cfg_nco_step[31:0]``      in    NCO phase step per sample
-                     ``cfg_code[CODE_CHIPS-1:0]`` in   correlator code, chip ``k`` in bit ``k``
-                     ``cfg_shift[3:0]``          in    correlator input gain
-``otdr_combiner``    ``resN_data[79:0]``         in    result bus of tone ``N`` (N = 0 .. 3)
-                     ``resN_valid``              in    result valid of tone ``N``
-                     ``resN_first``              in    first-bin flag of tone ``N``
-                     ``acq_start``               in    one-cycle acquisition start
-                     ``acq_busy``                out   a shot is being accumulated
-                     ``acq_done``                out   one-cycle pulse at each shot end
-                     ``acq_shots[16:0]``         out   shots ended since ``acq_start``
-                     ``acq_align_error``         out   sticky alignment error
-                     ``acq_cut_error``           out   sticky window-cut error
-                     ``cfg_window[20:0]``        in    first bin of the window (``WINDOW + BIN_OFFSET``)
-                     ``cfg_mean_shift[3:0]``     in    running mean shift ``s``
-                     ``cfg_noise_recip[127:0]``  in    channel ``c`` in bits 16c+15 .. 16c
-                     ``cfg_trace_pair[1:0]``     in    channel pair for mean reads
-                     ``trace_req``               in    trace read request
-                     ``trace_addr[10:0]``        in    ``{select, window bin}``
-                     ``trace_data[31:0]``        out   trace word
-                     ``trace_valid``             out   trace word valid
-===================  ==========================  ====  ==========================================
+=================  ============================  ===  =================================================
+partition          port                          dir  function
+=================  ============================  ===  =================================================
+``otdr_tone``      ``smp_x[19:0]``               in   X samples from the sample station
+                   ``smp_y[19:0]``               in   Y samples
+                   ``smp_marker``                in   accepted marker
+                   ``res_data[79:0]``            out  ``{YQ, YI, XQ, XI}``, 20 bits each
+                   ``res_valid``                 out  result valid, one cycle in 8
+                   ``res_first``                 out  result 0 of a shot
+                   ``cfg_nco_step[31:0]``        in   NCO phase step per sample
+                   ``cfg_code[CODE_CHIPS-1:0]``  in   correlator code, chip ``k`` in bit ``k``
+                   ``cfg_shift[3:0]``            in   correlator input gain
+``otdr_combiner``  ``resN_data[79:0]``           in   result bus of tone ``N`` (N = 0 .. 3)
+                   ``resN_valid``                in   result valid of tone ``N``
+                   ``resN_first``                in   first-bin flag of tone ``N``
+                   ``acq_start``                 in   one-cycle acquisition start
+                   ``acq_busy``                  out  a shot is being accumulated
+                   ``acq_done``                  out  one-cycle pulse at each shot end
+                   ``acq_shots[16:0]``           out  shots ended since ``acq_start``
+                   ``acq_align_error``           out  sticky alignment error
+                   ``acq_cut_error``             out  sticky window-cut error
+                   ``cfg_window[20:0]``          in   first bin of the window (``WINDOW + BIN_OFFSET``)
+                   ``cfg_mean_shift[3:0]``       in   running mean shift ``s``
+                   ``cfg_noise_recip[127:0]``    in   channel ``c`` in bits 16c+15 .. 16c
+                   ``cfg_trace_pair[1:0]``       in   channel pair for mean reads
+                   ``trace_req``                 in   trace read request
+                   ``trace_addr[10:0]``          in   ``{select, window bin}``
+                   ``trace_data[31:0]``          out  trace word
+                   ``trace_valid``               out  trace word valid
+=================  ============================  ===  =================================================
 
 ``cfg_*`` ports are static while an acquisition is busy. They are driven from
 ``axi_clk`` registers and timed as ``clk`` paths of one cycle.
@@ -399,21 +403,21 @@ partition            port                        dir   function
 Top instances
 -------------
 
-================================  ==================  ===========================================
-instance                          module              function
-================================  ==================  ===========================================
-``u_reset``                       ``reset_control``   reset synchronizers and reset sequence
-``u_clock_divider``               ``clock_divider``   ``axi_clk`` and its phase signal
-``u_input``                       ``input_register``  ADC input and trigger output registers
+===================================  ==================  ===========================================
+instance                             module              function
+===================================  ==================  ===========================================
+``u_reset``                          ``reset_control``   reset synchronizers and reset sequence
+``u_clock_divider``                  ``clock_divider``   ``axi_clk`` and its phase signal
+``u_input``                          ``input_register``  ADC input and trigger output registers
 ``u_sample_near``, ``u_sample_far``  ``sample_station``  sample bus stations of the two tone columns
-``u_result_station0`` .. 3        ``result_station``  result bus stations
-``u_sequencer``                   ``shot_sequencer``  triggers, markers, busy and done
-``u_registers``                   ``register_block``  configuration and status
-``u_axi``                         ``axi_slave``       AXI4-Lite slave
-``u_trace_bridge``                ``trace_bridge``    AXI trace reads to the combiner
-``u_tone0`` .. ``u_tone3``        ``otdr_tone``       tone partitions
-``u_combiner``                    ``otdr_combiner``   combiner partition
-================================  ==================  ===========================================
+``u_result_station0`` .. 3           ``result_station``  result bus stations
+``u_sequencer``                      ``shot_sequencer``  triggers, markers, busy and done
+``u_registers``                      ``register_block``  configuration and status
+``u_axi``                            ``axi_slave``       AXI4-Lite slave
+``u_trace_bridge``                   ``trace_bridge``    AXI trace reads to the combiner
+``u_tone0`` .. ``u_tone3``           ``otdr_tone``       tone partitions
+``u_combiner``                       ``otdr_combiner``   combiner partition
+===================================  ==================  ===========================================
 
 Floorplan
 ---------

@@ -1,0 +1,38 @@
+include = "signoff/otdr_top.limits.toml"
+design = "designs/otdr_top.json"
+
+[files]
+synth = "build/otdr_top/1_synth.v"
+odb = "build/otdr_top/5_dpl.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/otdr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/otdr_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "otdr_tone"
+lef = "build/otdr_tone/views/otdr_tone.lef"
+lib = { slow = "build/otdr_tone/views/otdr_tone_SS.lib", fast = "build/otdr_tone/views/otdr_tone_FF.lib", typical = "build/otdr_tone/views/otdr_tone_TT.lib" }
+
+[[macro]]
+name = "otdr_combiner"
+lef = "build/otdr_combiner/views/otdr_combiner.lef"
+lib = { slow = "build/otdr_combiner/views/otdr_combiner_SS.lib", fast = "build/otdr_combiner/views/otdr_combiner_FF.lib", typical = "build/otdr_combiner/views/otdr_combiner_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout"
