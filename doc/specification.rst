@@ -185,9 +185,13 @@ Results
 Result ``n`` of a shot is the range bin ``n``. The output register holds
 ``res_data = {YQ, YI, XQ, XI}``, each ``y[n]`` of its stream at 20 bits, with
 ``res_valid`` high for one cycle and ``res_first`` high with result 0. Results
-follow every 8 cycles until the next marker. After a marker the tone gives no
-further result of the previous shot. A tone gives no result before its first
-marker after reset.
+follow every 8 cycles until the next marker. The marker travels down the
+pipeline with its sample, and every stage restarts when the marker reaches it,
+so each result of the previous shot whose samples all precede the marker is
+still delivered. With a shot period that is a multiple of 8, results ``n`` up
+to ``PERIOD / 8 - 1`` of every shot are delivered, and the first result of the
+next shot follows the last of them by 8 cycles. A tone gives no result before
+its first marker after reset.
 
 A signal that enters the window of range bins at distance ``d`` appears about
 ``CODE_CHIPS`` results later, one result for the CIC's delay and
@@ -337,10 +341,10 @@ Shot sequencer
 
 An accepted start issues ``SHOTS + 1`` triggers. ``tx_trigger`` is high for
 one cycle, first in the cycle after the start is taken and then every
-``PERIOD`` cycles. A trigger issued in cycle ``t`` is outstanding in cycles
-``t + 1`` to ``t + PERIOD - 1``, counted at the input register's capture of
-``adc_marker``, until a marker is accepted. A marker captured in cycle
-``t + PERIOD`` or later belongs to the next trigger. ``adc_marker`` is accepted
+``PERIOD`` cycles. A trigger that is high at the pin in cycle ``t`` is
+outstanding for a marker at the pin in cycles ``t + 1`` to ``t + PERIOD``,
+until a marker is accepted. At ``t + PERIOD`` the next trigger is issued, and
+its own window starts one cycle later. ``adc_marker`` is accepted
 only while a trigger is outstanding, and only the accepted marker is passed to
 the tones. A trigger that times out counts as a missed shot and sets the
 sticky missed-shot error. A marker with no trigger outstanding is ignored.

@@ -332,12 +332,12 @@ class Otdr:
 
     # acquisition
     def accepted_markers(self, markers):
-        # trigger k at cycle k * PERIOD, outstanding for the PERIOD - 1 cycles after it
+        # trigger k at cycle k * PERIOD, outstanding for the PERIOD cycles after it
         accepted = []
         pending = sorted(markers)
         for k in range(self.shots + 1):
             trigger = k * self.period
-            hits = [t for t in pending if trigger < t < trigger + self.period]
+            hits = [t for t in pending if trigger < t <= trigger + self.period]
             if hits:
                 accepted.append(hits[0])
             else:
