@@ -155,11 +155,14 @@ first-bin flag before the previous shot's window ends    window cut: the shot en
 Latencies
 ---------
 
-============================================================  ==========================
+============================================================  ==========
 path                                                          clk cycles
-============================================================  ==========================
+============================================================  ==========
 ADC pins to each tone input register                          3
-tone input register to tone ``res_first`` (``LT``)            see below
+tone input register to tone ``res_first`` (``LT``)            32
 tone output register to combiner input register               2
-accepted marker in input register to combiner ``res_first``   ``LT + 4`` (``MARKER_LATENCY``)
-============================================================  ==========================
+accepted marker in input register to combiner ``res_first``   36
+trace read request to ``trace_valid`` at the combiner         4 to 6
+============================================================  ==========
+
+``MARKER_LATENCY`` reads 36 after the first accepted marker.

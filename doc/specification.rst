@@ -30,8 +30,22 @@ level                     instances            planned cells
 
 ``CODE_CHIPS``, the correlator length, is a parameter of ``otdr_tone`` with an
 accepted range of 24 to 40. It is set once from the first synthesis and is not
-overridden at instantiation. The value in force, and the counts that chose it,
-are recorded in the run records.
+overridden at instantiation. It is 24, the value that brings the tone nearest
+its planned size:
+
+==============  ================================
+``CODE_CHIPS``  tone cells at synthesis
+==============  ================================
+24              37,600
+32              42,992
+40              48,248
+==============  ================================
+
+The tone stays about 1.6 times its planned 23,000 cells even at 24 chips. The
+cause is the width of the four CIC paths (35-bit integrators and combs with
+split carries for 1.0 GHz), the three-stage multipliers and the
+speed-oriented adder mapping that 1.0 GHz at SS needs. Nothing was added or
+removed to meet the plan.
 
 Clocks
 ------

@@ -176,8 +176,8 @@ def make_cases(output, chips):
     acquisition(otdr, output / "zero_b", chips, codes, zero_b, 1, 8512, recips=[0xFFFF] * 8)
 
     period = 8 * (chips + model.WINDOW_BINS)
-    phase = stimulus(1, period, seed=19, **signal)
-    acquisition(model.Otdr(chips, fill), output / "phase", chips, codes, phase, 0, period)
+    phase = stimulus(2, period, seed=19, **signal)
+    acquisition(model.Otdr(chips, fill), output / "phase", chips, codes, phase, 1, period)
 
     missed = stimulus(4, 8512, seed=23, **signal)
     acquisition(model.Otdr(chips, fill), output / "missed", chips, codes, missed, 3, 8512,
@@ -186,7 +186,7 @@ def make_cases(output, chips):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--chips", type=int, default=32, help="CODE_CHIPS, 24 to 40")
+    parser.add_argument("--chips", type=int, default=24, help="CODE_CHIPS, 24 to 40")
     parser.add_argument("--output", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
     arguments = parser.parse_args()

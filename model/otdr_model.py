@@ -189,7 +189,7 @@ class Combiner:
 # register map
 
 class Otdr:
-    def __init__(self, chips=32, fill_seed=None, tone_latency=0):
+    def __init__(self, chips=24, fill_seed=None, tone_latency=32):
         self.chips = chips
         self.tone_latency = tone_latency
         self.combiner = Combiner(fill_seed)

@@ -33,7 +33,7 @@ module otdr_top (
 );
 
   // must equal the default of otdr_tone, which is never overridden
-  localparam int CODE_CHIPS = 32;
+  localparam int CODE_CHIPS = 24;
 
   logic                       phase;
   logic                       axi_clk;

@@ -276,7 +276,7 @@ def test_register_responses():
     assert otdr.read(0x0000) == (model.OKAY, 0x4F544452)
     assert otdr.read(0x0024) == (model.OKAY, 9216)
     assert otdr.read(0x0204) == (model.OKAY, 0xFFFF)
-    assert otdr.read(0x0014) == (model.OKAY, 32)
+    assert otdr.read(0x0014) == (model.OKAY, 24)
     assert otdr.read(0x0108) == (model.OKAY, 0)
     assert otdr.read(0x0040) == (model.DECERR, 0)
     assert otdr.write(0x0000, 1) == model.SLVERR
@@ -364,7 +364,7 @@ def test_sample_bus_packing():
 # generated cases
 
 def test_cases_are_current(tmp_path):
-    make_cases.make_cases(tmp_path, 32)
+    make_cases.make_cases(tmp_path, 24)
     names = sorted(p.name for p in tmp_path.iterdir())
     assert names == sorted(p.name for p in CASES.iterdir() if p.is_dir())
     for name in names:
