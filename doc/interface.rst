@@ -81,8 +81,10 @@ address     name                    access  reset         content
 ==========  ======================  ======  ============  =========================================================
 
 ``t`` is 0 to 3 and ``c`` is 0 to 7, channel ``c`` being tone ``c / 2`` and
-polarization X for even ``c``, Y for odd ``c``. When ``CODE_CHIPS`` is 32 or
-less, ``CODE_HI`` reads 0 and writes to it are accepted with no effect.
+polarization X for even ``c``, Y for odd ``c``. ``CODE_LO`` holds
+chips ``min(CODE_CHIPS, 32)``-1:0 and its bits above them read 0. When
+``CODE_CHIPS`` is 32 or less, ``CODE_HI`` reads 0 and writes to it are
+accepted with no effect.
 
 Responses
 ---------

@@ -88,11 +88,14 @@ or crossing ever starts between clock edges. The synchronizer flops are plain
 flops and stay out of the scan chains. ``clk`` must run while either reset is
 asserted.
 
-``rst_n`` is the block reset. Two ``clk`` edges after it is sampled low, the
-core domain is in reset. The divider then gives four more rising edges of
-``axi_clk`` with the AXI domain in reset, so that every AXI register clears
-while it still has a clock, and stops with ``axi_clk`` and ``axi_aclk`` low
-after a complete high phase. After release, the divider starts first and the AXI
+``rst_n`` is the block reset. The core registers are reset at the second
+``clk`` edge after the first edge that samples ``rst_n`` low, which is the
+synchronizer's delay. One or two ``clk`` cycles later, at a ``clk`` edge on
+which ``axi_clk`` does not rise, the AXI domain enters reset. The divider
+then gives four more rising edges of ``axi_clk``, so that every AXI register
+clears while it still has a clock, and stops with ``axi_clk`` and
+``axi_aclk`` low after a complete high phase. In all, ``axi_aclk`` rises four
+to six times after ``rst_n`` is first sampled low. After release, the divider starts first and the AXI
 domain stays in reset for four rising edges of ``axi_clk``. The core domain is
 released together with the AXI domain, so no request that was held in an AXI
 register before the reset can reach the core. The AXI outputs
@@ -104,7 +107,11 @@ done, errors and counters), the tones, the combiner and the AXI domain. The
 contents of the SRAMs are not reset.
 
 ``axi_aresetn`` is the AXI domain's own reset. It resets the AXI4-Lite slave
-and the trace bridge only. Configuration, status and any acquisition in the
+and the trace bridge only. It passes the same two-stage synchronizer and takes
+effect at the next ``clk`` edge on which ``axi_clk`` does not rise, so the
+AXI outputs are low from the third rising edge of ``axi_aclk`` after the one
+that first sees ``axi_aresetn`` low. A transfer completed before that edge is
+dropped by the reset. Configuration, status and any acquisition in the
 core domain are not affected, so an acquisition continues through an
 ``axi_aresetn`` pulse and ends normally.
 
