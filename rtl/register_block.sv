@@ -57,7 +57,8 @@ module register_block #(
   logic             strobe_complete;
   logic             write_accepted;
   logic             start_accepted;
-  logic [511:0]     tone_words;
+  logic [15:0][31:0] tone_words;
+  logic [7:0][15:0]  noise_recip;
 
   function automatic access_t decode(input logic [15:2] address);
     logic [13:0] word;
@@ -132,7 +133,7 @@ module register_block #(
       window <= '0;
       cfg_mean_shift <= 4'd4;
       cfg_trace_pair <= '0;
-      cfg_noise_recip <= '1;
+      noise_recip <= '1;
     end else if (write_accepted) begin
       case (write_address)
         14'h0008: shots <= write_data[15:0];
@@ -144,10 +145,12 @@ module register_block #(
       endcase
 
       if (write_address[15:5] == 11'h010) begin
-        cfg_noise_recip[16 * write_address[4:2] +: 16] <= write_data[15:0];
+        noise_recip[write_address[4:2]] <= write_data[15:0];
       end
     end
   end
+
+  assign cfg_noise_recip = noise_recip;
 
   // tone registers
   for (genvar tone = 0; tone < 4; tone++) begin : g_tone
@@ -178,7 +181,10 @@ module register_block #(
     assign cfg_nco_step[tone] = nco_step;
     assign cfg_code[tone] = code;
     assign cfg_shift[tone] = shift;
-    assign tone_words[128 * tone +: 128] = {28'd0, shift, code_padded, nco_step};
+    assign tone_words[4 * tone] = nco_step;
+    assign tone_words[4 * tone + 1] = code_padded[31:0];
+    assign tone_words[4 * tone + 2] = code_padded[63:32];
+    assign tone_words[4 * tone + 3] = 32'(shift);
   end
 
   // the combiner's window starts after the correlator's bin offset
@@ -215,11 +221,11 @@ module register_block #(
     endcase
 
     if (read_address[15:6] == 10'h004) begin
-      read_data = tone_words[32 * read_address[5:2] +: 32];
+      read_data = tone_words[read_address[5:2]];
     end
 
     if (read_address[15:5] == 11'h010) begin
-      read_data = 32'(cfg_noise_recip[16 * read_address[4:2] +: 16]);
+      read_data = 32'(noise_recip[read_address[4:2]]);
     end
   end
 

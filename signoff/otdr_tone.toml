@@ -5,6 +5,23 @@ design = "designs/otdr_tone.json"
 synth = "build/otdr_tone/1_synth.v"
 odb = "build/otdr_tone/5_dpl.odb"
 
+# port budgets, derived in the specification (Port budgets) for the far tone copies
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/otdr_tone.func.sdc"]
@@ -26,3 +43,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout"
+
+# the tone alone, for what the top's ports cannot show: no result before the first marker
+[[extra_bench]]
+top = "otdr_tone_tb"
+files = ["tb/otdr_tone_tb.sv"]
+plusargs = ["+test=tone"]
