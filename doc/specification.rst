@@ -444,6 +444,35 @@ instance                             module              function
 ``u_combiner``                       ``otdr_combiner``   combiner partition
 ===================================  ==================  ===========================================
 
+Port budgets
+------------
+
+Every partition port runs between two registers: a station, register block,
+trace bridge or reset synchronizer of the top on one side, and the
+partition's own input or output register on the other. A port path therefore
+has one ``clk`` cycle, 1000 ps less 30 ps of setup uncertainty, or 970 ps.
+
+=============================================================  ========
+share of the top, far tone at SS                               ps
+=============================================================  ========
+station clock to output                                        60
+up to 250 um of M6 and M7 with repeaters in channels a and c   200
+station clock against the partition's mean clock arrival       50
+5% derate on the above                                         15
+total                                                          325
+=============================================================  ========
+
+The partition's own share is about 150 ps: an input buffer, up to 100 um of
+wire, and the register's setup or clock to output. The budget gives the top
+600 ps and the partition 370 ps, so both sides keep about 250 ps of margin.
+Every functional port of both partitions therefore has a delay of 600 ps
+maximum and 0 ps minimum, counted from the mean ``clk`` arrival at the
+partition's registers. The minimum of 0 ps makes each partition repair hold
+for data that changes at the clock edge. The set is derived for the far tone
+copies and holds in all four placements, because the near copies have shorter
+routes. In shift mode every port has 3000 ps in and out of the 10 ns clock.
+Every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+
 Floorplan
 ---------
 
@@ -461,8 +490,26 @@ Partition pins: ``smp_*`` and ``res_*`` on the tone's west edge, ``cfg_*``,
 in every copy. The combiner has ``res*`` on its east edge and ``trace_*``,
 ``acq_*`` and ``cfg_*`` on its north edge. Partition sizes follow from their
 synthesized cell area at 54% (tone) and 52% (combiner) utilization, where
-utilization is standard-cell area over core area less macro area. The derived
-sizes are recorded in the run records.
+utilization is standard-cell area over core area less macro area. The core
+is enlarged by the cell growth that placement repair adds (1% for the tone,
+5% for the combiner), so that the placed design lands on the target.
+
+==================  ===================  ===================  ===========
+level               die (um)             core (um)            utilization
+==================  ===================  ===================  ===========
+``otdr_tone``       120.420 x 90.180     118.260 x 88.020     53.9% placed
+``otdr_combiner``   129.330 x 86.400     127.170 x 84.240     52.0% placed
+``otdr_top``        404.730 x 204.120    402.570 x 201.960
+==================  ===================  ===================  ===========
+
+The combiner is one SRAM high. Its four fakeram_256x128 stand in one row,
+mirrored in pairs so that two pin edges share a channel, and the four
+fakeram7_256x32 are stacked in pairs in a third channel. The channels leave
+8.7 um of rows, because the macros take 64% of the core at 52% utilization.
+In the top, the combiner is aligned with the north strip so that its north
+pins face the register block, and the area south of it holds no cells. The
+top's strips and channels are 10.8 um wide. The figures come from the
+placement runs in the run records.
 
 Routing uses M1 to M6 in the partitions, with M6 straps kept outside the third
 of M6 tracks that the top reserves over each partition, and M1 to M7 at the

@@ -5,6 +5,23 @@ design = "designs/otdr_combiner.json"
 synth = "build/otdr_combiner/1_synth.v"
 odb = "build/otdr_combiner/5_dpl.odb"
 
+# port budgets, derived in the specification (Port budgets) for the far tone copies
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/otdr_combiner.func.sdc"]

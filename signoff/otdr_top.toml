@@ -1,9 +1,30 @@
-include = "signoff/otdr_top.limits.toml"
+include = ["signoff/otdr_top.limits.toml", "signoff/otdr_top.power.toml"]
 design = "designs/otdr_top.json"
 
 [files]
 synth = "build/otdr_top/1_synth.v"
 odb = "build/otdr_top/5_dpl.odb"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "AXI4-Lite protection bits are ignored, as the interface states"
+
+# scan ports in functional mode, which the specification's budgets leave open
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# drivers and loads of the clock, reset and test ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[mode]]
 name = "func"

@@ -1,0 +1,75 @@
+LEVELS := otdr_tone otdr_combiner otdr_top
+STAGE := flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit
+
+include flow/top.mk
+
+.PHONY: all images
+all: $(addprefix place-,$(LEVELS))
+
+synth-%:
+	$(STAGE) $* synth
+
+floorplan-%: synth-%
+	$(STAGE) $* floorplan
+
+pdn-%: floorplan-%
+	$(STAGE) $* pdn
+
+gpl-%: pdn-%
+	$(STAGE) $* gpl
+
+place-%: gpl-%
+	$(STAGE) $* place
+
+check-floorplan-%: place-%
+	LEVEL=$* SETTINGS=flow/settings/$*.mk ODB=build/$*/5_dpl.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must refuse a settings copy that asks for 70% utilization.
+check-floorplan-refuses-%: place-%
+	sed 's/^FLOORPLAN_UTILIZATION *=.*/FLOORPLAN_UTILIZATION = 70/' flow/settings/$*.mk > build/$*/wrong_settings.mk
+	if LEVEL=$* SETTINGS=build/$*/wrong_settings.mk ODB=build/$*/5_dpl.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/$*/logs/check_refuses.log 2>&1; then \
+	  echo "check_floorplan passed a wrong utilization"; exit 1; \
+	else \
+	  grep "FAIL" build/$*/logs/check_refuses.log; \
+	fi
+
+images: $(addprefix place-,$(LEVELS))
+	for level in $(LEVELS); do cp build/$$level/5_dpl.png doc/images/$${level}_placed.png; done
+
+# The flow's macro and supply check must refuse a database with planted faults.
+check-supplies-refuses-%: pdn-%
+	LEVEL=$* SETTINGS=flow/settings/$*.mk $(OPENROAD) scripts/break_macros_and_supplies.tcl \
+	  > build/$*/logs/check_supplies_refuses.log 2>&1 || { tail -5 build/$*/logs/check_supplies_refuses.log; exit 1; }
+	grep "refused as intended" build/$*/logs/check_supplies_refuses.log
+
+# tests run by CI
+SIGNOFF_CORES ?= 12
+.PHONY: test test-model test-function test-flow test-early
+test: test-model test-function test-flow test-early
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+test-function:
+	for level in otdr_tone otdr_combiner otdr_top; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/$$level || exit 1; \
+	done
+
+test-flow: gpl-otdr_tone check-supplies-refuses-otdr_tone synth-otdr_combiner synth-otdr_top
+	LEVEL=otdr_tone SETTINGS=flow/settings/otdr_tone.mk ODB=build/otdr_tone/4_gpl.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	sed 's/^FLOORPLAN_UTILIZATION *=.*/FLOORPLAN_UTILIZATION = 70/' flow/settings/otdr_tone.mk > build/otdr_tone/wrong_settings.mk
+	if LEVEL=otdr_tone SETTINGS=build/otdr_tone/wrong_settings.mk ODB=build/otdr_tone/4_gpl.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/otdr_tone/logs/check_refuses.log 2>&1; then \
+	  echo "check_floorplan passed a wrong utilization"; exit 1; \
+	else \
+	  grep "FAIL" build/otdr_tone/logs/check_refuses.log; \
+	fi
+
+test-early: test-flow
+	signoff run signoff/otdr_tone.toml --early build/otdr_tone/4_gpl.odb -j $(SIGNOFF_CORES) --out build/ci/early_otdr_tone
+	signoff run signoff/otdr_combiner.toml --early build/otdr_combiner/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/early_otdr_combiner
+	signoff run signoff/otdr_top.toml --early build/otdr_top/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/early_otdr_top

@@ -1,0 +1,78 @@
+source flow/settings.tcl
+set_thread_count 4
+
+set design $setting(DESIGN)
+set view $::env(VIEW)
+set source 5_dpl.odb
+if {[info exists ::env(VIEW_SOURCE)]} { set source $::env(VIEW_SOURCE) }
+set views $build/views
+file mkdir $views
+
+read_db $build/$source
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# abstract
+# The partition is routed later, so its wires cannot be read from this database. The whole of
+# M1 to M5 is blocked, and M6 outside the middle band that the top routes over. Pins keep a
+# clearance, so the top can reach them from outside the edge.
+if {$view eq "abstract"} {
+  set band [expr {round([$die dy] * $setting(PDN_RESERVED_BAND))}]
+  set band_low [expr {[$die yMin] + ([$die dy] - $band) / 2}]
+  set band_high [expr {$band_low + $band}]
+  set inset [expr {round(0.5 * $unit)}]
+  set x_low [expr {[$die xMin] + $inset}]
+  set x_high [expr {[$die xMax] - $inset}]
+  set y_low [expr {[$die yMin] + $inset}]
+  set y_high [expr {[$die yMax] - $inset}]
+  set tech [ord::get_db_tech]
+  foreach name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $name] $x_low $y_low $x_high $y_high
+  }
+  set m6 [$tech findLayer M6]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} { odb::dbObstruction_destroy $obstruction }
+  }
+  odb::dbObstruction_create $block $m6 $x_low $y_low $x_high $band_low
+  odb::dbObstruction_create $block $m6 $x_low $band_high $x_high $y_high
+
+  write_abstract_lef $views/$design.lef
+  puts [format "abstract %s: %.3f x %.3f um, M6 band %.3f to %.3f um" $design \
+    [expr {[$die dx] / double($unit)}] [expr {[$die dy] / double($unit)}] \
+    [expr {$band_low / double($unit)}] [expr {$band_high / double($unit)}]]
+  exit
+}
+
+# timing model, one corner a session
+# With several corners loaded, the fast model gets the slow clock-to-output.
+foreach lib [liberty_files $view] { read_liberty $lib }
+foreach lib [macro_liberty_files] { read_liberty $lib }
+
+# Driving cells stay out of the model, since write_timing_model adds the clock driver's delay
+# to every arc. Case analysis stays out too, so one model holds the scan and functional arcs
+# that the top times in its two modes.
+proc set_driving_cell {args} {}
+proc set_case_analysis {args} {}
+source constraints/$design.func.sdc
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Before the clock tree, clk and each gated clock are single nets to hundreds of registers.
+# Their wire and clock gate delays would go into the model as an internal latency of 1 to 2 ns,
+# so such a view is written with ideal clock nets and zero delay through the clock gates, to
+# match the top's ideal clocks.
+set clock_net [[$block findBTerm clk] getNet]
+if {[llength [$clock_net getITerms]] > 64} {
+  puts "clk drives [llength [$clock_net getITerms]] pins with no tree: ideal clock nets in the view"
+  set_ideal_network [get_nets -of_objects [get_pins -hierarchical */CLK]]
+  foreach gate [get_pins -hierarchical */GCLK] {
+    set cell [get_full_name [get_cells -of_objects $gate]]
+    set_assigned_delay -cell -from [get_pins $cell/CLK] -to $gate 0
+  }
+}
+
+write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+report_checks -path_delay max -format end -group_path_count 5
