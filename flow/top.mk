@@ -1,6 +1,6 @@
 PARTITIONS := otdr_tone otdr_combiner
 
-.PHONY: $(addprefix views-,$(PARTITIONS)) synth-otdr_top floorplan-otdr_top pdn-otdr_top \
+.PHONY: synth-otdr_top floorplan-otdr_top pdn-otdr_top \
   place-otdr_top image-otdr_top check-floorplan-otdr_top
 
 # partition views
