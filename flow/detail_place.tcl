@@ -11,6 +11,8 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_macros_and_supplies
 write_checkpoint 5_dpl.odb
 
 # timing reports

@@ -2,7 +2,9 @@ source flow/common.tcl
 open_stage 3_pdn.odb
 
 global_placement -timing_driven -routability_driven -density $setting(PLACE_DENSITY)
-check_macros_and_supplies
+# timing-driven placement adds buffers, which need their supplies
+global_connect
+check_macros_and_supplies 0
 
 write_checkpoint 4_gpl.odb
 estimate_parasitics -placement

@@ -4,6 +4,8 @@ open_top_stage 3_pdn.odb
 # global placement
 # Rows exist only in the strips and channels, so the top's cells cannot land on a partition.
 global_placement -timing_driven -routability_driven -density $setting(PLACE_DENSITY)
+global_connect
+check_macros_and_supplies 0
 write_checkpoint 4_gpl.odb
 
 # repair at both corners
@@ -18,6 +20,8 @@ repair_timing -setup -setup_margin 0
 detailed_placement -max_displacement {1200 200}
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_macros_and_supplies
 check_top_constraints func
 write_checkpoint 5_dpl.odb
 
