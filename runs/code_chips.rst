@@ -21,3 +21,7 @@ four CIC paths run at 35 bits with split carries, three-stage multipliers and
 prefix adders, all needed for 1.0 GHz at SS. Nothing was padded or removed.
 The correlator's output saturation can no longer be reached at 24 chips
 (24 x 16,383 is below 524,287), so that logic is kept but not exercised.
+
+A later change to the correlator's restart (the shot drain at a marker) brought
+the count at 24 chips to 39,148 (run 13 in the run table), without changing
+the order of the three values.

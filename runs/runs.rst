@@ -29,13 +29,19 @@ run  level     change                        synth   stage  WNS     TNS      hol
 10   top       tone view with clock latency  5,350   5_dpl  +62.1   0        +2.1   0         --   883.1      3.3
 11   top       ideal clocks in the views     5,350   5_dpl  +39.8   0        +2.1   0         --   884.2      3.3
 12   top       rows cut, current views       5,128   5_dpl  +58.7   0        +2.3   0         --   826.5      2.9
+13   tone      CODE_CHIPS 24, marker drain   39,148  5_dpl  +12.8   0        +1.9   0         --   5,702.2    53.8
+14   combiner  supply and macro checks       12,220  5_dpl  -0.3    -0.3     -10.5  0         --   1,917.3    52.0
+15   top       views of runs 13 and 14       5,179   5_dpl  +9.4    0        +3.5   0         --   856.7      --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Overflow was 0 on every layer wherever it was read. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been
 fixed, and its synthesized count was not kept.
 
-Runs 5 and 8 are the current state of the combiner and the tone. A later
+Runs 13, 14 and 15 are the current state, all three from commit 2fed4ce
+(``make place-otdr_top``, which rebuilds every level in order). The top's
+utilization is not given, because its core includes the partitions.
+Runs 5 and 8 were the state before the tone's RTL last changed. A later
 change to the synthesis script made both rerun from synthesis, and all their
 figures came out the same, so the flow repeats exactly at 4 threads. The stage
 times of that rerun (seconds, both levels side by side) were:
@@ -54,14 +60,14 @@ The records beside this table give the decisions: ``adder_mapping``,
 Open points
 -----------
 
-* The tone's synthesized count (37,782) is 64% above its planned 23,000. The
+* The tone's synthesized count (39,148 in run 13) is 70% above its planned 23,000. The
   combiner's (12,220 with its SRAMs) is 36% below its planned 19,000.
 * Hold at FF fails only at the SRAM inputs of the combiner (-10.5 ps worst,
   -1,969.6 ps total), against the macros' 50 ps hold time. Hold is not
   repaired before the clock tree, so this is expected to close there.
 * The combiner's worst setup path (-0.3 ps) is one step of the divider, from
   ``u_divider.partial[2]`` back to itself through 19 cells.
-* The tone's worst setup path (+6.1 ps) runs from ``rst_n`` to the enable of a
-  CIC clock gate, inside the port budget.
+* The tone's worst setup path (+12.8 ps in run 13) runs from ``rst_n`` to the
+  enable of a CIC clock gate, inside the port budget.
 * Scan chains are not stitched, so shift-mode timing covers the scan enable
   and clock gates but no chain.

@@ -20,7 +20,7 @@ and channels between them.
 
 This is a trial netlist: every level is synthesized and placed on its designed
 floorplan at 1.0 GHz, and the testbench passes. Nothing is routed yet, so
-nothing is signed off. The figures below come from commit FIGURES_COMMIT
+nothing is signed off. The figures below come from commit 2fed4ce
 (runs of 2026-12-22), placed with ideal clocks, setup at SS and hold at FF.
 
 | target | specification | measured | run |
@@ -28,15 +28,17 @@ nothing is signed off. The figures below come from commit FIGURES_COMMIT
 | throughput, cycles per bin | at most 8 | 8 | bench `workload`, `signoff --only bench` |
 | window bins missed | 0 | 0 | bench `workload` |
 | bins aligned across tones | equal latency, at most 3 cycles each way | `MARKER_LATENCY` 36 (LT 32 + 4) in every shot, alignment error clear | bench `latency` |
-| tone cells | 23,000 planned | TONE_CELLS (CODE_CHIPS 24) | `make synth-otdr_tone` |
-| combiner cells | 19,000 planned | COMB_CELLS plus 8 SRAMs | `make synth-otdr_combiner` |
-| top cells of its own | 11,000 planned | TOP_CELLS | `make synth-otdr_top` |
-| tone utilization | 54% | TONE_UTIL | `make place-otdr_tone` |
-| combiner utilization | 52% | COMB_UTIL | `make place-otdr_combiner` |
-| clk WNS at placement, tone | no worse than -50 ps | TONE_WNS | `make place-otdr_tone` |
-| clk WNS at placement, combiner | no worse than -50 ps | COMB_WNS | `make place-otdr_combiner` |
-| clk WNS at placement, top | no worse than -50 ps | TOP_WNS | `make place-otdr_top` |
+| tone cells | 23,000 planned | 39,148 (CODE_CHIPS 24) | `make synth-otdr_tone` |
+| combiner cells | 19,000 planned | 12,220 plus 8 SRAMs | `make synth-otdr_combiner` |
+| top cells of its own | 11,000 planned | 5,179 | `make synth-otdr_top` |
+| tone utilization | 54% | 53.8% | `make place-otdr_tone` |
+| combiner utilization | 52% | 52.0% | `make place-otdr_combiner` |
+| clk WNS at placement, tone | no worse than -50 ps | +12.8 ps (hold +1.9 ps) | `make place-otdr_tone` |
+| clk WNS at placement, combiner | no worse than -50 ps | -0.3 ps (hold -10.5 ps at the SRAM inputs) | `make place-otdr_combiner` |
+| clk WNS at placement, top | no worse than -50 ps | +9.4 ps (hold +3.5 ps) | `make place-otdr_top` |
 | SLVT share | at most 25% | 0% at every level | placement reports |
+| global-route overflow | none | 0 at every level | placement reports |
+| `signoff --early` | pass | PARTIAL with lock, placement, sdc, constrained and exceptions passed, every level | `signoff run --early` on each placed database |
 | outline | about 2:1 | 1.98:1 | `make place-otdr_top` |
 | mutants caught | 85% all, 70% control | tone, combiner and top pass | `signoff --only mutants` |
 
