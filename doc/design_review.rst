@@ -2,7 +2,8 @@ bulwark-otdr design review
 ==========================
 
 The plan was reviewed against the requirements before design work started, and
-again later by a second reading of the plan. Each finding below gives the case
+again later by a second reading of the plan. C5 was found by the testbench and
+changed the specification, so it is entered here too. Each finding below gives the case
 that fails, its severity, the fix taken or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument in the
 top-level testbench. Model tests are in ``tests/test_model.py``.
@@ -67,4 +68,8 @@ C3     ``axi_clk`` is stopped during ``rst_n``, so AXI registers    serious    A
 C4     An asynchronously asserted reset cuts the divider's high     serious    Reset assertion is synchronized as well as release, and the  bench ``reset_core`` (no
        phase, so ``axi_aclk`` can carry a runt pulse to the                    divider stops only after a complete high phase.              ``axi_aclk`` phase shorter than
        running host fabric.                                                                                                                 1 ns)
+C5     At the shortest period that the start check allows, the      serious    The marker travels with its sample and each stage restarts   bench ``latency`` (two shots of the
+       next marker reaches the tones while the last window bins                only when that sample arrives, so every result whose         phase case at the shortest period, 8
+       are still in their pipeline, and a tone that stops its                  samples precede the marker is delivered.                     marker delays)
+       results at the marker loses them.
 =====  ===========================================================  =========  ===========================================================  ====================================
