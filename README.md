@@ -83,5 +83,7 @@ numpy runs the model, and pytest its tests.
 | `make check-floorplan-otdr_tone` (and the other levels) | the floorplan and scan target check on a placed level |
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
-`build/` holds every result and may be a link to a cache folder. A stage reruns
+`make test` took 16.5 minutes on a fresh clone with an empty `build/`
+(15 cores, 2026-12-22, commit 378b404). `build/` holds every result and may be a
+link to a cache folder. A stage reruns
 only when the content of its inputs changes.
