@@ -139,7 +139,72 @@ foreach inst [$block getInsts] {
 }
 # Buffers are never removed here, so every instance in the list still exists. A resized cell
 # is left free to move, since its new size may overlap its neighbours.
-repair_design
+
+# clock buffers with slow edges
+# On extracted wires a leaf with long branches reached 80 ps of clock slew at TT against a
+# limit of 60 ps, which the resizer leaves alone on clock nets. The driver of each clock net
+# whose worst load slew at SS is over ECO_CLOCK_SLEW takes the next buffer size up.
+set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set clock_resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} { error "clock net [$net getName]: no timing pin for [$inst getName]" }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  if {$driver eq "" || $worst <= $setting(ECO_CLOCK_SLEW)} continue
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} continue
+  set next [lindex $clock_sizes [expr {[lsearch -exact $clock_sizes $size] + 1}]]
+  if {$next eq "" || [lsearch -exact $clock_sizes $size] < 0} continue
+  replace_cell [$driver getName] ${next}_ASAP7_75t_$vt
+  worst_slack -max
+  puts $report [format "clock net %s: load slew %.1f ps at SS, %s to %s" [$net getName] $worst $master $next]
+  incr clock_resized
+}
+puts $report "clock buffers resized: $clock_resized"
+
+# lockup latch drive
+# The last lockup latch of each chain drives scan_out within the partition's output budget,
+# and a DLLx1 there missed setup at SS. Each latch takes the size from DLLx1 to DLLx3 that
+# leaves its own paths the most slack.
+foreach latch [get_cells -quiet scan_lockup_*] {
+  set name [get_full_name $latch]
+  set original [get_property $latch ref_name]
+  regexp {_ASAP7_75t_(\w+)$} $original -> vt
+  set best $original
+  set best_slack [output_slack $name slack_max]
+  foreach size {1 2 3} {
+    set master DLLx${size}_ASAP7_75t_$vt
+    if {$master eq [get_property [get_cells $name] ref_name]} continue
+    replace_cell $name $master
+    worst_slack -max
+    set slack [output_slack $name slack_max]
+    if {$slack > $best_slack} {
+      set best $master
+      set best_slack $slack
+    }
+  }
+  if {$best ne [get_property [get_cells $name] ref_name]} {
+    replace_cell $name $best
+    worst_slack -max
+  }
+  if {$best ne $original} {
+    puts $report [format "lockup latch %s: %s to %s, slack %.1f ps" $name $original $best $best_slack]
+  }
+}
+flush $report
+
+repair_design -slew_margin $setting(ROUTE_SLEW_MARGIN) -cap_margin $setting(ROUTE_SLEW_MARGIN)
 # The resizer stopped with a segmentation fault on the combiner while it repaired the path from
 # a chain's lockup latch to scan_out, so setup from the latches is left out for the rest of the
 # session, and this stage's reports leave those paths to sign-off.
