@@ -541,26 +541,56 @@ shared as 2.0% at the top and 1.0% in each partition. SRAM power is taken as
 Clock tree
 ----------
 
-Each level builds its own tree for ``clk`` after placement, from BUFx12 at the
-root and BUFx4 to BUFx12 below it, with sinks clustered 20 at a time within
+Each partition builds its own tree for ``clk`` after placement, from BUFx12 at
+the root and BUFx4 to BUFx12 below it, with sinks clustered 20 at a time within
 60 um. Buffers are spaced for M5's resistance, since clock wires run on M4 to
 M6 in the partitions and up to M7 at the top. The SRAMs' clock pins are held
 off the tree while it is built and then joined to its nearest leaf, so that
 the SRAMs are clocked with the registers around them rather than on an early
-tree of their own. At the top, each partition's clock pin is a sink whose
-insertion delay is the latency that the partition's timing view gives, so the
-top's registers are clocked with the partitions' registers. ``axi_clk`` is a
-branch of the same tree behind the clock divider.
+tree of their own. Each partition's timing view comes with the mean clock
+latency of its registers at each corner, which the top's tree allows for.
+
+The top's registers lie in the strips and channels around the partitions, and
+its tree is built from the data flow rather than as one tree over the die. The
+port ``clk`` drives one buffer at the pin, and a trunk leads to a hub in
+channel a where channel b leaves it. From the hub start these branches:
+
+==================  ==========================================================
+branch              sinks
+==================  ==========================================================
+registers           one tree per region (west strip, north strip, channels a,
+                    b and c) for the top's ``clk`` registers
+divider             the divider flop and the shift input of the select gate;
+                    behind the select gate, one tree per region for the
+                    ``axi_clk`` registers
+one per partition   the partition's clock pin, through a buffer beside it
+==================  ==========================================================
+
+The trees are balanced at SS in a session of that corner alone. The regions of
+each clock are first brought to the latest of them, then the branches at the
+hub, where a partition counts with its pin arrival plus its view's register
+latency. An early branch takes BUFx4 delay buffers at its head. In shift mode
+the select gate passes ``clk`` from its shift input and skips the divider flop,
+so that input takes delay buffers of its own until the ``axi_clk`` registers
+see the same latency in both modes. The divider flop is clocked about 400 ps
+ahead of the registers, so it is kept out of the scan chains and the ``clk``
+domain takes the phase signal from a copy of the flop on the register tree,
+which toggles in step with it.
 
 After the tree, the constraints are read again so that the port budgets count
 from the mean clock arrival at the registers, and setup and hold are repaired
 at SS and FF with a hold margin of 15 ps, which covers the difference between a
-partition timed alone and timed flat.
+partition timed alone and timed flat. With both corners loaded, the timer
+takes the early delay of the path through the divider from FF and its late
+delay from SS at every corner, so at the top the hold checks between ``clk``
+and ``axi_clk`` and at the AXI ports are repaired in a session of each corner
+alone.
 
 Test
 ----
 
-Every functional flop is a scan flop. Each partition has four chains, each
+Every functional flop is a scan flop, except the reset synchronizers and the
+top's divider flop. Each partition has four chains, each
 ending in a lockup latch, and the top stitches them with its own flops into
 eight chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. Clock gates are
 ICG cells whose test enable is ``scan_en`` or ``test_mode``. No chain ends on a
@@ -595,5 +625,7 @@ so ``scan_out`` has no reader. The lockup latch launches on the falling edge,
 so a partition's ``scan_out`` keeps 250 ps outside in functional mode. At the
 top every chain ends in a far tone's latch, behind that tone's own clock tree,
 and setup through ``scan_in`` and ``scan_out`` is a false path in functional
-mode, where nothing captures the one or reads the other; hold stays timed. In shift mode every scan
+mode, where nothing captures the one or reads the other, and so is setup
+through the partitions' scan pins and from the top's lockup latches, whose
+outputs reach only scan inputs. Hold stays timed. In shift mode every scan
 port has the specification's 3 ns budget.

@@ -1,39 +1,17 @@
 source flow/common.tcl
-if {[info exists setting(PARTITIONS)]} {
-  source flow/top.tcl
-  open_top_stage 5_dpl.odb
-} else {
-  open_stage 5_dpl.odb
-}
+open_stage 5_dpl.odb
 set_thread_count $setting(ROUTE_THREADS)
 set block [ord::get_db_block]
 
 # SRAM clocks off the tree
 # The builder would give the SRAMs a macro tree of their own, clocked well ahead of the
 # registers. Their clock pins rejoin the register tree at its nearest leaf once it is built.
-# Partitions stay on the tree, which balances them by the insertion delay of their views.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm clk]
   lappend sram_pins $iterm
   $iterm disconnect
-}
-
-# partition clocks off the tree
-# The builder's macro balancing counts a partition's insertion delay the wrong way round: it
-# put 13 delay buffers (320 ps) ahead of the partitions, which clocked their registers 500 ps
-# after the top's. Their clock pins join a branch of their own from the root once the tree
-# is built, so that the insertion delay of each view (210 to 290 ps at SS) lines up with the
-# top's register tree.
-set partition_pins {}
-if {[info exists setting(PARTITIONS)]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $setting(PARTITIONS)} continue
-    set iterm [$inst findITerm clk]
-    lappend partition_pins $iterm
-    $iterm disconnect
-  }
 }
 
 # tree
@@ -103,22 +81,6 @@ if {[llength $sram_pins]} {
   repair_clock_nets
 }
 
-# partition clocks from the root
-if {[llength $partition_pins]} {
-  set port [$block findBTerm clk]
-  set root [$port getNet]
-  set branch [odb::dbNet_create $block clk_partitions]
-  $branch setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt] clkbuf_partitions]
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $branch
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  foreach iterm $partition_pins { $iterm connect $branch }
-  repair_clock_nets
-}
-
 # legalize the tree
 detailed_placement
 global_connect
@@ -128,7 +90,6 @@ global_connect
 # clock arrival at the registers.
 set ::clock_tree_built 1
 read_constraints func
-if {[info exists setting(PARTITIONS)]} { leave_forwarded_clock_ports }
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -128,7 +128,14 @@ if [ "$level" = otdr_top ] && [ "$stage" != synth ]; then
       keys="PLACE_|SCAN_"
       command=(openroad -no_init -no_splash -exit flow/place_otdr_top.tcl)
       ;;
-    cts|route|eco)
+    cts)
+      files="$top_files flow/clock_tree_otdr_top.tcl flow/clock_repair_otdr_top.tcl flow/clock_hold_otdr_top.tcl"
+      command=(bash -c "openroad -no_init -no_splash -exit flow/clock_tree_otdr_top.tcl > $build/logs/cts_tree.log 2>&1 &&
+        openroad -no_init -no_splash -exit flow/clock_repair_otdr_top.tcl &&
+        CORNER=FF openroad -no_init -no_splash -exit flow/clock_hold_otdr_top.tcl > $build/logs/cts_hold_ff.log 2>&1 &&
+        CORNER=SS openroad -no_init -no_splash -exit flow/clock_hold_otdr_top.tcl > $build/logs/cts_hold_ss.log 2>&1")
+      ;;
+    route|eco)
       files="$files flow/top.tcl $views"
       ;;
     gds)

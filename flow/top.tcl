@@ -9,12 +9,12 @@ proc partition_view {partition suffix} {
 }
 
 # the kit's cells, then each partition's abstract and its model at each corner
-proc load_top_libraries {} {
+proc load_top_libraries {{corners {SS FF}}} {
   global setting
   foreach lef [lef_files] { read_lef $lef }
   foreach partition $setting(PARTITIONS) { read_lef [partition_view $partition .lef] }
-  define_corners ss ff
-  foreach corner {SS FF} {
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
     set name [string tolower $corner]
     foreach lib [liberty_files $corner] { read_liberty -corner $name $lib }
     foreach partition $setting(PARTITIONS) {
@@ -23,9 +23,9 @@ proc load_top_libraries {} {
   }
 }
 
-proc open_top_stage {odb} {
+proc open_top_stage {odb {corners {SS FF}}} {
   global build setting platform_dir
-  load_top_libraries
+  load_top_libraries $corners
   read_db $build/$odb
   read_constraints func
   leave_forwarded_clock_ports
@@ -35,17 +35,19 @@ proc open_top_stage {odb} {
 }
 
 # AXI paths out of the flow's repair
-# In a session with both corners, axi_clk and axi_aclk take the slow corner's latency up to the
-# divider at the fast corner too: axi_aclk read 827 ps at FF against 248 ps for the registers
-# behind it. Every AXI port and every path from clk into axi_clk then showed a hold miss of
-# about 500 ps that a session of one corner does not have, and hold repair ran out of buffers.
-# The flow leaves those paths to sign-off, which times one corner a session.
+# In a session with both corners, the path from the clk port through the divider to axi_clk
+# takes its late delay from the slow corner and its early delay from the fast one at every
+# corner. A hold check between clk and axi_clk then carries about 110 ps of pessimism that a
+# session of one corner does not have, and the AXI ports far more, so hold repair ran out of
+# buffers. The flow leaves those paths out of its sessions with both corners, and the clock
+# tree stage repairs their hold one corner a session.
 proc leave_forwarded_clock_ports {} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
   set ports [get_ports {s_axi_*}]
   set_false_path -from $ports
   set_false_path -to $ports
   set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 }
 
 proc microns {value} {

@@ -61,4 +61,9 @@ read_spef $build/8_eco.spef
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+
+# mean register clock latency, which the top's tree allows for at the clock pin
+set latency [open $views/${design}_$view.latency w]
+puts $latency [format "%.1f" [mean_clock_arrival clk]]
+close $latency
 report_checks -path_delay max -format end -group_path_count 5

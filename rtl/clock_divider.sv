@@ -7,6 +7,7 @@ module clock_divider (
 );
 
   logic divided;
+  logic divided_copy;
   logic functional_mode;
 
   // a high phase always lasts one clk period, because run only gates the rise
@@ -14,7 +15,13 @@ module clock_divider (
     divided <= run & ~divided;
   end
 
-  assign phase = run & ~divided;
+  // The divider flop is clocked at the root of the tree, well ahead of the registers, so the
+  // phase comes from a copy on the register tree that toggles in step with it.
+  always_ff @(posedge clk) begin
+    divided_copy <= run & ~divided_copy;
+  end
+
+  assign phase = run & ~divided_copy;
 
   assign functional_mode = ~test_mode;
 

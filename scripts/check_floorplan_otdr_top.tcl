@@ -227,8 +227,8 @@ foreach inst [$block getInsts] {
   }
   if {$allowed} { incr excluded } else { lappend plain $name }
 }
-verdict [expr {![llength $plain] && $excluded == 4}] \
-  "every flop is a scan flop except the $excluded synchronizer stages ([llength $plain] others: [lrange $plain 0 4])"
+verdict [expr {![llength $plain] && $excluded == 5}] \
+  "every flop is a scan flop except the four synchronizer stages and the divider flop, $excluded in all ([llength $plain] others: [lrange $plain 0 4])"
 
 # routing layers
 verdict [expr {[lindex [split $setting(PLACE_ROUTING_LAYERS) -] end] eq "M7"}] \

@@ -13,7 +13,7 @@ FLOORPLAN_CHANNEL_A = 10.8
 FLOORPLAN_CHANNEL_B = 10.8
 FLOORPLAN_CHANNEL_C = 10.8
 FLOORPLAN_PARTITION_HALO = 1.08
-FLOORPLAN_SCAN_EXCLUDE = u_reset.u_block_sync.* u_reset.u_axi_sync.*
+FLOORPLAN_SCAN_EXCLUDE = u_reset.u_block_sync.* u_reset.u_axi_sync.* u_clock_divider.divided$_DFF_P_
 FLOORPLAN_WEST_PINS = adc_x[*] adc_y[*] adc_marker tx_trigger
 FLOORPLAN_NORTH_PINS = s_axi_* axi_aclk axi_aresetn
 FLOORPLAN_SOUTH_PINS = clk rst_n test_mode scan_en scan_in[*] scan_out[*]
@@ -43,6 +43,7 @@ CTS_BUFFERS = 4 8 12
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 60
 CTS_HOLD_MARGIN = 15
+CTS_BRANCH_TOLERANCE = 10
 
 # routing
 ROUTE_THREADS = 6
@@ -57,3 +58,4 @@ ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 10
 ECO_ROUNDS = 8
 ECO_SWAP_GUARD = 30
+ECO_CLOCK_SLEW = 60

@@ -1,0 +1,309 @@
+# The tree is built and balanced in a session of the slow corner alone: with both corners
+# loaded, the mean latency of the axi_clk registers at SS read 528 ps where a session of SS
+# alone gave 605 ps.
+source flow/common.tcl
+source flow/top.tcl
+open_top_stage 5_dpl.odb SS
+set_thread_count $setting(ROUTE_THREADS)
+set block [ord::get_db_block]
+set vt [vt_tag [lindex $setting(SYNTH_VT) 0]]
+set unit [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc add_buffer {name size input output x y} {
+  global vt
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$vt] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# floorplan regions
+# The top's registers lie in the strips and channels around the partitions, so each region
+# gets a tree of its own.
+set tones {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    otdr_combiner { set combiner [$inst getBBox] }
+    otdr_tone { lappend tones [$inst getBBox] }
+  }
+}
+set near_x [tcl::mathfunc::min {*}[lmap box $tones {$box xMin}]]
+set far_x [tcl::mathfunc::max {*}[lmap box $tones {$box xMin}]]
+set rows_top [tcl::mathfunc::max [$combiner yMax] {*}[lmap box $tones {$box yMax}]]
+set north_row_y [tcl::mathfunc::max {*}[lmap box $tones {$box yMin}]]
+set south_row_top [tcl::mathfunc::min {*}[lmap box $tones {$box yMax}]]
+
+proc region_of {x y} {
+  global combiner near_x far_x rows_top north_row_y south_row_top
+  if {$y >= $rows_top} { return north }
+  if {$x < [$combiner xMin]} { return west }
+  if {$x < $near_x} { return channel_a }
+  if {$y >= $south_row_top && $y < $north_row_y} { return channel_b }
+  if {$x < $far_x} { return channel_c }
+  error "no clock region for a sink at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
+# The hub sits in channel a where channel b leaves it, near the middle of the partitions'
+# clock pins, and every branch starts there.
+set hub_x [expr {([$combiner xMax] + $near_x) / 2}]
+set hub_y [expr {($south_row_top + $north_row_y) / 2}]
+
+# branches off the builder's trees
+# The builder's macro balancing counts a partition's insertion delay the wrong way round: it
+# put 13 delay buffers (320 ps) ahead of the partitions, which clocked their registers 500 ps
+# after the top's. The clock divider sat on a leaf, so axi_clk began 350 ps after the clk
+# port. The partitions and the divider get branches of their own, which are balanced against
+# the register trees below.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $setting(PARTITIONS)} continue
+  set iterm [$inst findITerm clk]
+  dict set partition_pins [$inst getName] $iterm
+  $iterm disconnect
+}
+set select [$block findInst u_clock_divider.u_clock_select]
+set divider [driver_of [[$select findITerm B1] getNet]]
+if {[string match INV* [[$divider getMaster] getName]]} {
+  set divider [driver_of [[$divider findITerm A] getNet]]
+}
+if {![regexp {^(SDF|DFF)} [[$divider getMaster] getName]]} {
+  error "clock divider flop not found behind [$select getName]/B1"
+}
+set divider_pins [list [$divider findITerm CLK] [$select findITerm A1]]
+foreach iterm $divider_pins { $iterm disconnect }
+
+# trunk from the pin to the hub
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set pin_x [$pin_box xMin]
+set pin_y [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+set register_loads [loads_of $port_net]
+set pin_net [clock_net clk_pin]
+add_buffer clkbuf_port 12 $port_net $pin_net $pin_x $pin_y
+set hub_net [clock_net clk_hub]
+add_buffer clkbuf_hub 12 $pin_net $hub_net $hub_x $hub_y
+
+# region roots
+# clk reaches its regions from the hub through one common head, and axi_clk from the select
+# gate, so that paths between regions share the balancing delay of their clock.
+set branches [dict create]
+set registers_net [clock_net clk_registers]
+dict set branches registers [add_buffer clkbuf_registers 12 $hub_net $registers_net $hub_x $hub_y]
+set axi_net [[$select findITerm Y] getNet]
+set axi_loads [loads_of $axi_net]
+lassign [[$select findITerm Y] getAvgXY] - select_x select_y
+set region_nets {}
+set sink_region [dict create]
+foreach {clock net loads x y} [list clk $registers_net $register_loads $hub_x $hub_y \
+  axi_clk $axi_net $axi_loads $select_x $select_y] {
+  set by_region [dict create]
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - px py
+    dict lappend by_region [region_of $px $py] $iterm
+  }
+  dict for {region iterms} $by_region {
+    set root [clock_net ${clock}_$region]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $root
+      dict set sink_region [[$iterm getInst] getName] ${clock}_$region
+    }
+    dict set branches ${clock}_$region [add_buffer clkbuf_${clock}_$region 12 $net $root $x $y]
+    lappend region_nets [$root getName]
+    puts "clock region ${clock}_$region: [llength $iterms] sinks"
+  }
+}
+
+# register trees
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets $region_nets -root_buf BUFx12_ASAP7_75t_$vt \
+  -buf_list [lmap size $setting(CTS_BUFFERS) {format BUFx%s_ASAP7_75t_%s $size $vt}] \
+  -sink_clustering_enable -sink_clustering_size $setting(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $setting(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+
+# divider and partition branches
+set divider_net [clock_net clk_divider]
+foreach iterm $divider_pins { $iterm connect $divider_net }
+dict set branches divider [add_buffer clkbuf_divider 12 $hub_net $divider_net $hub_x $hub_y]
+
+# Each partition's branch ends in a buffer just outside the partition's clock pin.
+dict for {name iterm} $partition_pins {
+  lassign [$iterm getAvgXY] - px py
+  set box [[$iterm getInst] getBBox]
+  set step [expr {2 * $unit}]
+  set distances [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] \
+    [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+  switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+    0 { set px [expr {[$box xMin] - $step}] }
+    1 { set px [expr {[$box xMax] + $step}] }
+    2 { set py [expr {[$box yMin] - $step}] }
+    3 { set py [expr {[$box yMax] + $step}] }
+  }
+  set end_net [clock_net clk_${name}_pin]
+  $iterm connect $end_net
+  set trunk [clock_net clk_$name]
+  add_buffer clkbuf_${name}_pin 12 $trunk $end_net $px $py
+  dict set branches $name [add_buffer clkbuf_$name 12 $hub_net $trunk $hub_x $hub_y]
+}
+repair_clock_nets
+
+# branch balance
+# Every branch is measured at SS on placement parasitics. A region is measured by the mean
+# latency of its registers, the clk and axi_clk branches by the mean over all their
+# registers, and a partition by the arrival at its pin plus the mean register latency that
+# its view reports. First the regions of each clock are brought to the latest of them, then
+# the branches at the hub. An early branch takes delay buffers at its head. In shift mode the
+# select gate passes clk from A1 and skips the divider flop, so A1 takes delay buffers of its
+# own until the axi_clk registers see the same latency in both modes.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+proc branch_latencies {} {
+  global partition_pins divider sink_region
+  detailed_placement
+  estimate_parasitics -placement
+  set latencies [dict create]
+  dict set latencies registers [mean_clock_arrival clk ss]
+  dict set latencies divider [mean_clock_arrival axi_clk ss]
+  set_case_analysis 1 [get_ports test_mode]
+  dict set latencies shift [mean_clock_arrival axi_clk ss]
+  set_case_analysis 0 [get_ports test_mode]
+  worst_slack -max
+
+  set sums [dict create]
+  set divider_clock "[$divider getName]/CLK"
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[get_full_name $pin] eq $divider_clock} continue
+      set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
+      if {![dict exists $sink_region $name]} { error "register $name is on no region tree" }
+      dict lappend sums [dict get $sink_region $name] [sta::time_sta_ui [dict get $corners ss]]
+    }
+  }
+  dict for {key values} $sums {
+    dict set latencies $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+
+  dict for {name iterm} $partition_pins {
+    set inst [$iterm getInst]
+    set pin [sta::find_pin "[$inst getName]/clk"]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set file [open [partition_view [[$inst getMaster] getName] _SS.latency]]
+    set inside [string trim [read $file]]
+    close $file
+    dict set latencies $name [expr {[sta::time_sta_ui [dict get $arrival clk ss]] + $inside}]
+  }
+  dict for {branch latency} $latencies {
+    if {$latency <= 0.0} { error "branch $branch has no clock latency" }
+  }
+  return $latencies
+}
+
+set pads 0
+proc insert_pad {branch input count} {
+  global pads
+  lassign [$input getAvgXY] - x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$input getNet]
+    set index [incr pads]
+    set pad_net [clock_net clk_${branch}_pad$index]
+    $input disconnect
+    $input connect $pad_net
+    add_buffer clkbuf_${branch}_pad$index 4 $net $pad_net $x $y
+  }
+}
+
+# Each group is brought to the latency that its latest member had at the start, or to that of
+# a named branch. The delay of one buffer is learnt from each branch's rounds so far, and a
+# branch approaches its target from below, since a buffer too many cannot be taken back.
+proc balance {groups} {
+  global branches select setting latencies report
+  set targets [dict create]
+  foreach {name members reference} $groups {
+    if {$reference eq ""} {
+      set target [tcl::mathfunc::max {*}[lmap branch $members {dict get $latencies $branch}]]
+    } else {
+      set target [dict get $latencies $reference]
+    }
+    foreach branch $members { dict set targets $branch $target }
+  }
+  set pad_delay [dict create]
+  set start $latencies
+  set total [dict create]
+  for {set round 1} {$round <= 6} {incr round} {
+    set added [dict create]
+    dict for {branch target} $targets {
+      set need [expr {$target - [dict get $latencies $branch]}]
+      if {$need <= $setting(CTS_BRANCH_TOLERANCE)} continue
+      set count 1
+      if {[dict exists $pad_delay $branch]} {
+        set step [dict get $pad_delay $branch]
+        set count [expr {int($need / $step)}]
+        if {$count == 0 && $need > $step / 2} { set count 1 }
+      }
+      if {$count < 1} continue
+      dict incr total $branch $count
+      if {$branch eq "shift"} {
+        set input [$select findITerm A1]
+      } else {
+        set input [[dict get $branches $branch] findITerm A]
+      }
+      insert_pad $branch $input $count
+      dict set added $branch $count
+    }
+    if {![dict size $added]} return
+    set latencies [branch_latencies]
+    dict for {branch count} $added {
+      set step [expr {([dict get $latencies $branch] - [dict get $start $branch]) / [dict get $total $branch]}]
+      if {$step > 1.0} { dict set pad_delay $branch $step }
+      puts $report [format "round %d: %s takes %d delay buffers, now %.1f ps against %.1f ps" \
+        $round $branch $count [dict get $latencies $branch] [dict get $targets $branch]]
+    }
+  }
+}
+
+set report [open $build/6_cts_branches.rpt w]
+set latencies [branch_latencies]
+dict for {branch latency} $latencies {
+  puts $report [format "%-18s %6.1f ps at SS before balance" $branch $latency]
+}
+set clk_regions [lsearch -all -inline [dict keys $latencies] clk_*]
+set axi_regions [lsearch -all -inline [dict keys $latencies] axi_clk_*]
+balance [list clk $clk_regions "" axi_clk $axi_regions ""]
+balance [list hub [concat registers divider [dict keys $partition_pins]] ""]
+balance [list shift shift divider]
+dict for {branch latency} $latencies {
+  puts $report [format "%-18s %6.1f ps at SS after balance" $branch $latency]
+}
+puts $report "delay buffers: $pads"
+close $report
+
+# legalize the tree
+detailed_placement
+global_connect
+write_db $build/6_cts_tree.odb
