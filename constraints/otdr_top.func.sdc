@@ -62,20 +62,24 @@ set_output_delay {*}$scan_clock -min 0 [get_ports {scan_out[*]}]
 # tree, and scan_in reaches stations across the die through the hold
 # buffers that FF asks for, so neither fits a budget inside the cycle.
 set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# The same holds for the hops of the chains between the levels. A chain leaves
-# a partition from its lockup latch on the falling edge, and the half period
-# that is left cannot hold the partition's own tree and the crossing.
+# The same holds for the hops of the chains between the partitions. A chain
+# leaves a partition from its lockup latch on the falling edge, and the half
+# period that is left cannot hold the partition's own tree and the crossing.
+# A partition's scan_out reaches only the next partition's scan_in or a
+# scan_out port.
 set_false_path -setup -to [get_pins {u_tone*/scan_in[*] u_combiner/scan_in[*]}]
-set_false_path -setup -through [get_pins {u_tone*/scan_out[*] u_combiner/scan_out[*]}]
 
 # The lockup latches that close the runs of the top's own flops feed only the
 # scan input of the next run, so setup from them is false here too. Scan
-# stitching adds them at placement, and the query is left unchecked because
-# the netlist has none before.
+# stitching adds the latches and drives scan_out at placement. Before it
+# scan_out is tied off, so these two wait for the latches, and the query is
+# left unchecked.
 set lockups [sta::get_cells -quiet scan_lockup_*]
-if {[llength $lockups]} { set_false_path -setup -from $lockups }
+if {[llength $lockups]} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+  set_false_path -setup -from $lockups
+}
 
 # Both resets are asynchronous to clk and enter two-stage synchronizers in
 # u_reset. The bound keeps each route to the first stage within one clk

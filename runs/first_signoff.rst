@@ -241,3 +241,32 @@ so the flat run of the placed levels (``runs/flat_timing.rst``) is the only
 one recorded, and the bus plan's routed slacks are not measured. The reserved
 M6 and layer checks fail on the dry-run top for the same nets. ``make
 signoff`` has not been run from a clean checkout.
+
+Second build of the partitions
+------------------------------
+
+Both partitions were built again from an empty build folder with the flow of
+609d4f0 (runs 23 and 24), whose ECO now sizes each chain's last lockup latch
+between DLLx1 and DLLx3, upsizes the driver of each clock net whose loads see
+more than 60 ps of slew at SS, and repairs slew with a 20 ps margin. The ECO
+reports read::
+
+    tone:     lockup latch scan_lockup_0_1494: DLLx1_ASAP7_75t_L to DLLx2_ASAP7_75t_L, slack 7.9 ps
+    combiner: lockup latch scan_lockup_0_527: DLLx1_ASAP7_75t_L to DLLx3_ASAP7_75t_L, slack 15.6 ps
+    combiner: clock buffers resized: 13
+
+and the sign-off runs ended::
+
+    SIGNOFF OPEN otdr_tone (not signed off): 26 passed; open: slack
+    SIGNOFF FAIL otdr_combiner (not signed off): 21 passed; failed: electrical, record; open: routing, ir, lvs, slack, clocks
+
+The combiner's setup now passes (+1.9 ps against -24.5 ps) and so does its
+slew; electrical failed only on its pending row, now removed, and record on
+the moved setup figure, since recorded with ``--only slack --record``. The
+tone's scan_out[0] reads -1.7 ps at sign-off against +7.9 ps in the ECO's
+session, a gap not yet explained. The combiner's clock slew at TT rose from
+80.5 ps on 18 pins to 82.3 ps on 78: clknet_leaf_39_clk went from BUFx8 to
+BUFx12 and still drives the worst pin, so the slew lies in the leaf's wires,
+and upsizing is the wrong repair there. The combiner's hold at FF now misses
+by 3.8 ps on two endpoints, since the ECO repairs hold before it reroutes the
+nets that changed (66, the resized clock leaves among them).

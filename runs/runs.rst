@@ -40,16 +40,19 @@ run  level     change                        synth   stage  WNS     TNS      hol
 20   top       dry run, views of 17, 18      5,174   8_eco  -86.0   --       -505   0         0    1,181.4    --
 21   top       views of runs 19 and 22       5,174   6_cts  --      --       --     --        --   --         --
 22   tone      ECO with new cells, cdcf1d1   39,460  8_eco  -2.9    -2.9     +5.5   0         0    6,066.8    57.1
+23   tone      latch sizing in ECO, 609d4f0  39,460  8_eco  -1.7    -1.7     +6.3   0         0    6,066.9    57.1
+24   combiner  as run 23                     12,324  8_eco  +1.9    0        -3.8   0         4    2,193.1    59.2
+25   top       tree by region, 609d4f0       5,462   8_eco  +31.0   0        +2.1   0         0    1,030.3    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Overflow was 0 on every layer wherever it was read. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been
 fixed, and its synthesized count was not kept.
 
-Runs 19 and 22 are the partitions' current state, and run 20 the top's, a
-dry run on the views of runs 17 and 18 with the top RTL before commit d6d7c75.
-Run 21, ``make gds-otdr_top`` on the views of runs 19 and 22, stopped in its
-clock tree with RSZ-0060 (hold repair at its buffer limit). The record
+Runs 23 to 25 are the current state of every level, built from an empty
+build folder on 2026-12-23 with the flow of commit 609d4f0 and judged by a
+full sign-off run each. Run 25 is the first top built on the final partition
+views; the record ``top_clock_tree`` gives its clock tree. The record
 ``first_signoff`` gives the diagnosis of runs 16 to 22. The top's utilization
 is not given, because its core includes the partitions. Runs 13, 14 and 15
 were the placed state at commit 2fed4ce.
@@ -72,12 +75,15 @@ The records beside this table give the decisions: ``adder_mapping``,
 Open points
 -----------
 
-* The top's axi_clk registers are clocked about 540 ps after its clk
-  registers (run 20), so every clk to axi_clk path misses hold, and its hold
-  repair runs out of buffers on the final views (run 21).
-* The combiner's SRAM column cannot be crossed inside the reserved band (five
-  M4 shorts), and the band's supply drop is 1.42% (run 19).
-* Setup from each partition's lockup latch to ``scan_out``: tone -2.9 ps,
-  combiner -24.5 ps.
+* The top's supply drop reads 5.63% over the combiner (run 25), where the dry
+  run passed, and the merged GDS has 66 M4 markers over the combiner. Neither
+  is diagnosed.
+* Clock slew at TT: 102.9 ps on 18 top pins and 82.3 ps on 78 combiner pins
+  (limit 60). Upsizing the leaf drivers in the ECO made the combiner's worse,
+  so the slew lies in the leaves' wires.
+* The combiner's SRAM column cannot be crossed inside the reserved band (four
+  M4 shorts), and the band's supply drop is 1.40% (run 24).
+* The tone's scan_out[0] misses setup by 1.7 ps, and the combiner's hold at FF
+  by 3.8 ps on two endpoints after the ECO's reroute.
 * The tone's synthesized count (39,460) is 72% above its planned 23,000, and
   the combiner's (12,324 with its SRAMs) 35% below its planned 19,000.

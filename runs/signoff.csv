@@ -7,10 +7,10 @@ otdr_combiner,core_area_um2,10726.4
 otdr_combiner,die_area_um2,11188.1
 otdr_combiner,excepted_endpoints,0
 otdr_combiner,exceptions,4
-otdr_combiner,hold_slack_ns,0.010302
+otdr_combiner,hold_slack_ns,-0.003785
 otdr_combiner,period_ns,1
 otdr_combiner,power_mw,56.315
-otdr_combiner,setup_slack_ns,-0.024497
+otdr_combiner,setup_slack_ns,0.001856
 otdr_combiner,synth_cells,12324
 otdr_combiner,timed_endpoints,9996
 otdr_combiner,wire_length_um,133513
@@ -32,12 +32,16 @@ otdr_tone,wire_length_um,142185
 otdr_top,bench_bin_cycles,8
 otdr_top,bench_marker_latency,36
 otdr_top,bench_missed_bins,0
-otdr_top,cell_area_um2,1181.45
+otdr_top,cell_area_um2,1030.28
 otdr_top,core_area_um2,82537.8
 otdr_top,die_area_um2,83858
-otdr_top,hold_slack_ns,-0.504973
+otdr_top,excepted_endpoints,49
+otdr_top,exceptions,14
+otdr_top,hold_slack_ns,0.002099
+otdr_top,max_delays_ns,1
 otdr_top,period_ns,1
-otdr_top,power_mw,2.74356
-otdr_top,setup_slack_ns,-0.085991
-otdr_top,synth_cells,5174
-otdr_top,wire_length_um,190406
+otdr_top,power_mw,107.422
+otdr_top,setup_slack_ns,0.031008
+otdr_top,synth_cells,5462
+otdr_top,timed_endpoints,6821
+otdr_top,wire_length_um,190151

@@ -75,10 +75,10 @@ gds = "build/otdr_combiner/7_final.gds"
 lib = { slow = "build/otdr_combiner/views/otdr_combiner_SS.lib", fast = "build/otdr_combiner/views/otdr_combiner_FF.lib", typical = "build/otdr_combiner/views/otdr_combiner_TT.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tone*/scan_in*", "u_combiner/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_tone*/scan_in" = 0, "u_combiner/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout, which rewires the partitions' scan_in pins; in functional mode they are never read"
 
 [[allow]]
 what = "latch"

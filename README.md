@@ -12,8 +12,8 @@ and reads the 1,024-bin trace over AXI4-Lite on the north edge.
 
 ![routed top](doc/images/otdr_top_routed.png)
 
-The routed top of the dry run described below (407.6 x 205.7 um): the combiner
-in the north-west, the four tones in two rows and two columns, the bottom row
+The routed top of 2026-12-23 (407.6 x 205.7 um): the combiner in the
+north-west, the four tones in two rows and two columns, the bottom row
 mirrored, with the strips and channels between them. Each partition's
 reserved M6 band is the pink stripe across its middle.
 
@@ -21,45 +21,46 @@ reserved M6 band is the pink stripe across its middle.
 
 This is the first full pass. Every level has been taken through scan
 stitching, its clock tree, routing, the routed ECO and GDS, and each has had a
-full `signoff run`. No level is signed off. RTL freeze stands at commit
-d6d7c75: later RTL changes need a reason from a report, a review or a failing
-test.
+full `signoff run`. No level is signed off. RTL freeze stood at commit
+d6d7c75. The clock divider changed after it, for the reason given in
+`runs/top_clock_tree.rst` (its flop now heads its own clock branch, so the
+phase signal comes from a copy on the register tree).
 
-The partitions' figures come from runs of 2026-12-23 that built both with the
-flow of commit cdcf1d1. The top has not yet been built from these
-partitions: `make gds-otdr_top` on their final views stopped in its clock
-tree (below). Its figures come from a dry run of the top flow on the
-partitions' views and GDS of the earlier build (commit e3e2f14) and on the top
-RTL before the reset change of d6d7c75.
+The figures come from runs of 2026-12-23 that built every level with the flow
+of commit 609d4f0, the top's sign-off with the configuration of this commit.
+The top was built with two setup exceptions of the functional constraints in
+an earlier form (one more, redundant `-through` the partitions' `scan_out`
+pins, and the `scan_out` port exception not yet waiting for the lockup
+latches); the constraints of this commit time the same paths.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | failed checks |
 |---|---|---|---|---|
-| `otdr_tone` | 121.8 x 91.0, 119.6 x 88.8 | 53.8%, 57.1% | FAIL, 25 checks passed | slack |
-| `otdr_combiner` | 129.5 x 86.4, 127.3 x 84.2 | 52.0%, 59.2% | FAIL, 21 checks passed | routing, lvs, ir, slack, clocks, electrical |
-| `otdr_top` (dry run) | 407.6 x 205.7, 405.4 x 203.6 | not a target (3.0% of the core is its own cells) | FAIL, 17 checks passed | equiv, rtl, structure, crossings, routing, drc, lvs, parasitics, slack, clocks, electrical, levels |
+| `otdr_tone` | 121.8 x 91.0, 119.6 x 88.8 | 53.8%, 57.1% | OPEN, 26 checks passed | slack (listed) |
+| `otdr_combiner` | 129.5 x 86.4, 127.3 x 84.2 | 52.0%, 59.2% | FAIL, 21 checks passed | routing, lvs, ir, slack, clocks (listed); electrical and record, since mended in `signoff/pending` and `runs/signoff.csv` |
+| `otdr_top` | 407.6 x 205.7, 405.4 x 203.6 | not a target (its core includes the partitions) | FAIL, 16 checks passed | ir, drc, clocks, electrical, levels (listed); equiv and rtl, which pass with the configuration of this commit |
 
 Every miss stands in `signoff/pending` with its figure and cause, and
-`runs/first_signoff.rst` records the runs.
+`runs/first_signoff.rst` and `runs/top_clock_tree.rst` record the runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, cycles per bin | at most 8 | 8 | bench `workload` |
 | window bins missed | 0 | 0 | bench `workload` |
 | bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot | bench `latency` |
-| setup, tone | 0 or better | -2.9 ps, scan_out[0] from its lockup latch (every other path met) | sign-off, SS |
-| hold, tone | 0 or better | +5.5 ps | sign-off, FF |
-| setup, combiner | 0 or better | -24.5 ps, scan_out[0] from its lockup latch (every other path met) | sign-off, SS |
-| hold, combiner | 0 or better | +10.3 ps | sign-off, FF |
-| setup, top (dry run) | 0 or better | -86.0 ps, axi_clk registers into the clk domain | sign-off, SS |
-| hold, top (dry run) | 0 or better | -505 ps, clk into axi_clk registers (532 endpoints) | sign-off, SS |
-| static IR drop | 1.0% per partition, 2.0% top | tone passed, combiner 1.42%, top passed at the bump array | sign-off |
-| SLVT share | at most 25% | 0% at every level | `scripts/check_targets_slvt.tcl` |
-| plain channels | at most 12 um | 11.9 um widest | `scripts/check_floorplan_otdr_top.tcl` |
-| M6 kept over partitions | a third | tone 33.3% of its tracks in an empty band, combiner 33.3% | `scripts/check_targets_reserved_m6.tcl` |
-| coverage | 90% lines and branches | tone 100/100%, combiner 99.5/98.4%, top 99.8/99.4% | `signoff --only coverage` |
+| setup, tone | 0 or better | -1.7 ps, scan_out[0] from its lockup latch (every other path met) | sign-off, SS |
+| hold, tone | 0 or better | +6.3 ps | sign-off |
+| setup, combiner | 0 or better | +1.9 ps | sign-off, SS |
+| hold, combiner | 0 or better | -3.8 ps at FF on 2 endpoints | sign-off, FF |
+| setup, top | 0 or better | +31.0 ps | sign-off, SS |
+| hold, top | 0 or better | +2.1 ps | sign-off |
+| static IR drop | 1.0% per partition, 2.0% top | tone passed, combiner 1.40%, top 5.63% | sign-off |
+| SLVT share | at most 25% | 0% at every level | `scripts/check_targets_slvt.tcl` (earlier build) |
+| plain channels | at most 12 um | 11.8 um widest | `make check-floorplan-otdr_top` |
+| M6 kept over partitions | a third | tone 33.3% of its tracks in an empty band, combiner 33.3% | `scripts/check_targets_reserved_m6.tcl` (earlier build) |
+| coverage | 90% lines and branches | passed at every level | `signoff --only coverage` |
 | mutants caught | 85% all, 70% control | passed at every level | `signoff --only mutants` |
-| scan shift | every chain | passed: tone 4 x 1,494 flops, combiner 4 x 527 (routed netlists), top 8 chains of 27,219 flops (placed top) | `make scan-shift-LEVEL` |
-| four-state reset | no control output unknown | passed on the top's netlist with the routed partitions | `make xcheck` |
+| scan shift | every chain | passed on the earlier build: tone 4 x 1,494 flops, combiner 4 x 527, top 8 chains | `make scan-shift-LEVEL` |
+| four-state reset | no control output unknown | passed on the earlier build | `make xcheck` |
 
 The locked sign-off limits are in `signoff/*.limits.toml`. The run table and
 the records of the runs that decided something are in `runs/`.
@@ -68,13 +69,16 @@ the records of the runs that decided something are in `runs/`.
 
 - Specification, interface and review table in `doc/`, and the bit-exact
   reference model in `model/` with its generated cases in `tests/cases/`.
-- RTL of every unit at full size, frozen at d6d7c75. Testbench (11 runs) and a
-  short tone bench pass, with coverage above 98% at every level.
+- RTL of every unit at full size. Testbench (11 runs) and a short tone bench
+  pass, with coverage above 98% at every level.
 - The flow from synthesis to GDS for every level: scan stitched by location
-  with lockup latches, clock trees with the SRAMs on the register tree, routing
-  with the partitions' M6 band kept free, an ECO on the routed database
-  (threshold swaps, then repair with new cells and a reroute of the nets that
-  changed) and GDS with the partitions merged.
+  with lockup latches, clock trees with the SRAMs on the register tree, the
+  top's tree by region from a hub with balanced branches, routing with the
+  partitions' M6 band kept free, an ECO on the routed database (threshold
+  swaps, lockup latch and clock driver sizing, then repair with new cells and
+  a reroute of the nets that changed) and GDS with the partitions merged.
+- Timing of the top at every corner in both modes, and of the tone except one
+  scan_out path by 1.7 ps.
 - The project's own checks with their refusals: scan shift, four-state reset
   simulation, utilization, SLVT share, channels, reserved M6, routing layers,
   flat timing and the bus check. `make signoff` runs every level and then all
@@ -82,22 +86,18 @@ the records of the runs that decided something are in `runs/`.
 
 ### Open
 
-- The top. On the final partition views its clock tree stopped with
-  RSZ-0060: hold repair reached its buffer limit (2,017 buffers, 711
-  endpoints, worst -159 ps at the sample input registers). In the dry run the
-  axi_clk registers sit about 540 ps behind the clk registers, since the
-  divider hangs at the end of the clk tree and drives a tree of its own; every
-  clk to axi_clk path misses hold and the deepest axi_clk to clk paths miss
-  setup. The AXI clock tree needs its own balancing against clk.
+- The top's supply drop (5.63% over the combiner, where the dry run passed),
+  16 M4.S.2 and 50 M4.W.3 markers over the combiner in the merged GDS, clock
+  slew at TT (102.9 ps on 18 pins) and 22 pins over the slew limit. None is
+  diagnosed yet.
 - The combiner's SRAM column: inside the reserved band no horizontal layer
-  crosses it, which leaves five M4 shorts at its east edge, and its supply
-  drop in the band is 1.42%.
-- Setup from each partition's lockup latch to `scan_out` (tone -2.9 ps,
-  combiner -24.5 ps), and clock slew at TT in the combiner (80.5 ps against
-  60 ps).
-- Flat timing and the bus plan's slacks on routed data: the flat run on the
-  dry-run top stopped on its five unrouted nets (a fault of the ECO since
-  mended), so only the placed flat run is recorded.
+  crosses it, which leaves four M4 shorts at its east edge, and its supply
+  drop in the band is 1.40%. Its clock slew at TT is 82.3 ps (limit 60), and
+  hold at FF misses by 3.8 ps on two endpoints after the ECO's reroute.
+- The tone's scan_out[0] from its lockup latch, -1.7 ps.
+- The project's own checks (scan shift, four-state simulation, targets, flat
+  timing and the bus plan's routed slacks) have not been run on the levels of
+  2026-12-23; their figures above are from the earlier build.
 - `make signoff` has not yet been run from a clean checkout, so its run time
   is not known.
 
