@@ -19,9 +19,19 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width $setting(PDN_M7_WIDTH) \
-  -spacing [expr {$setting(PDN_M7_PITCH) / 2 - $setting(PDN_M7_WIDTH)}] \
-  -pitch $setting(PDN_M7_PITCH) -offset 1.0
+# M7 straps run in VSS and VDD pairs, and one pair straddles the combiner's centre. The drop
+# analysis feeds a hardened partition's whole current into its M6 pins at its centre. With
+# evenly spread straps the combiner's 80 mA ran 4.4 um along each pin to the nearest strap,
+# which alone gave 32 mV of drop.
+set m7_width $setting(PDN_M7_WIDTH)
+set m7_pitch $setting(PDN_M7_PITCH)
+set m7_spacing 0.128
+set combiner [[$block findInst u_combiner] getBBox]
+set centre [expr {([$combiner xMin] + [$combiner xMax]) / 2.0 / $unit}]
+set first_vss [expr {$centre - ($m7_width + $m7_spacing) / 2 - [microns [[$block getCoreArea] xMin]]}]
+set m7_offset [expr {$first_vss - floor($first_vss / $m7_pitch) * $m7_pitch}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [format %.3f $m7_offset]
 set mesh_width $setting(PDN_MESH_WIDTH)
 set mesh_pitch $setting(PDN_MESH_PITCH)
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
