@@ -534,7 +534,9 @@ Power
 Each partition has M1 and M2 rails, M5 straps and M6 straps that are its power
 pins. The top drops M7 straps onto the partitions' M6 pins and the strips'
 grids, and carries an M8 and M9 mesh fed from a bump array on M9, with VDD and
-VSS bumps alternating and each rail on a 50 um grid. The 3% static drop is
+VSS bumps alternating and each rail on a 50 um grid. The M7 straps run in VSS
+and VDD pairs every 10.8 um, and one pair straddles the combiner's centre,
+because the drop analysis takes a partition's whole current at its centre. The 3% static drop is
 shared as 2.0% at the top and 1.0% in each partition. SRAM power is taken as
 5 mW per fakeram_256x128 and 2 mW per fakeram7_256x32.
 
@@ -585,6 +587,12 @@ takes the early delay of the path through the divider from FF and its late
 delay from SS at every corner, so at the top the hold checks between ``clk``
 and ``axi_clk`` and at the AXI ports are repaired in a session of each corner
 alone.
+
+The routed ECO reads the extracted wires. A clock net whose worst load slew
+at SS is over 60 ps gets copies of its driver on the same input net. Each
+SRAM clock pin on it (25 fF) moves to a copy of its own, and a net without one
+is cut in two along its longer side, where the loads form two groups, and the
+far group moves to one copy.
 
 Test
 ----

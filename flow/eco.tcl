@@ -9,6 +9,8 @@ if {[info exists setting(PARTITIONS)]} {
 set_thread_count $setting(ROUTE_THREADS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set unit [$block getDbUnitsPerMicron]
 
 # timing on extracted wires
 read_spef -corner ss $build/7_route.spef
@@ -140,15 +142,19 @@ foreach inst [$block getInsts] {
 # Buffers are never removed here, so every instance in the list still exists. A resized cell
 # is left free to move, since its new size may overlap its neighbours.
 
-# clock buffers with slow edges
-# On extracted wires a leaf with long branches reached 80 ps of clock slew at TT against a
-# limit of 60 ps, which the resizer leaves alone on clock nets. The driver of each clock net
-# whose worst load slew at SS is over ECO_CLOCK_SLEW takes the next buffer size up.
-set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
-set clock_resized 0
+# clock nets with slow edges
+# On extracted wires some clock nets reached 80 ps of slew at TT against a limit of 60 ps.
+# Each clock net whose worst load slew at SS is over ECO_CLOCK_SLEW is repaired at its
+# driver. Every SRAM clock pin on it (25 fF) moves to a copy of the driver of its own, on
+# the same input net and beside the pin. A net without one takes the next buffer size up
+# where ECO_CLOCK_UPSIZE is 1. In the combiner a larger leaf driver made the slew worse,
+# since it loads the net above it more, and a copy for half a leaf spread over two SRAM
+# channels moved the long wire across the SRAMs to the net above, 113 ps late.
+set slow_clocks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
+  set loads {}
   set worst 0.0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -156,22 +162,67 @@ foreach net [$block getNets] {
       set driver $inst
       continue
     }
+    lappend loads $iterm
     set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {![llength $pin]} { error "clock net [$net getName]: no timing pin for [$inst getName]" }
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst} { set worst $slew }
   }
   if {$driver eq "" || $worst <= $setting(ECO_CLOCK_SLEW)} continue
-  set master [[$driver getMaster] getName]
-  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} continue
-  set next [lindex $clock_sizes [expr {[lsearch -exact $clock_sizes $size] + 1}]]
-  if {$next eq "" || [lsearch -exact $clock_sizes $size] < 0} continue
-  replace_cell [$driver getName] ${next}_ASAP7_75t_$vt
-  worst_slack -max
-  puts $report [format "clock net %s: load slew %.1f ps at SS, %s to %s" [$net getName] $worst $master $next]
-  incr clock_resized
+  if {![string match BUFx* [[$driver getMaster] getName]]} continue
+  lappend slow_clocks [list $net $driver $loads $worst]
 }
-puts $report "clock buffers resized: $clock_resized"
+
+set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set clock_copies 0
+set clock_resized 0
+foreach slow $slow_clocks {
+  lassign $slow net driver loads worst
+  set macro_loads {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_loads $iterm }
+  }
+  if {![llength $macro_loads] || [llength $macro_loads] == [llength $loads]} {
+    if {!$setting(ECO_CLOCK_UPSIZE)} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} continue
+    set index [lsearch -exact $clock_sizes $size]
+    set next [lindex $clock_sizes [expr {$index + 1}]]
+    if {$index < 0 || $next eq ""} continue
+    replace_cell [$driver getName] ${next}_ASAP7_75t_$vt
+    worst_slack -max
+    puts $report [format "clock net %s: load slew %.1f ps at SS, %s to %s" [$net getName] $worst $master $next]
+    incr clock_resized
+    continue
+  }
+  set groups [lmap iterm $macro_loads {list $iterm}]
+  set input [[$driver findITerm A] getNet]
+  foreach group $groups {
+    incr clock_copies
+    set name "[$driver getName]_copy$clock_copies"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block "[$net getName]_copy$clock_copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $copy setPlacementStatus PLACED
+  }
+  worst_slack -max
+  puts $report [format "clock net %s: load slew %.1f ps at SS, %d copies of %s for %d of %d loads" \
+    [$net getName] $worst [llength $groups] [[$driver getMaster] getName] \
+    [llength [concat {*}$groups]] [llength $loads]]
+}
+puts $report "clock driver copies: $clock_copies, clock drivers resized: $clock_resized"
 
 # lockup latch drive
 # The last lockup latch of each chain drives scan_out within the partition's output budget,
@@ -202,6 +253,46 @@ foreach latch [get_cells -quiet scan_lockup_*] {
     puts $report [format "lockup latch %s: %s to %s, slack %.1f ps" $name $original $best $best_slack]
   }
 }
+
+# The buffers between a latch and its port are sized the same way, since the resizer does
+# not work on these paths (below).
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+foreach latch [get_cells -quiet scan_lockup_*] {
+  set latch_name [get_full_name $latch]
+  set buffers {}
+  foreach path [find_timing_paths -from $latch -path_delay max -corner ss -group_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || ![string match */* [get_full_name $pin]]} continue
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_} [get_property [get_cells $inst] ref_name]]} { lappend buffers $inst }
+    }
+  }
+  foreach inst $buffers {
+    set original [get_property [get_cells $inst] ref_name]
+    regexp {_ASAP7_75t_(\w+)$} $original -> vt
+    set best $original
+    set best_slack [output_slack $latch_name slack_max]
+    foreach size $buffer_sizes {
+      set master ${size}_ASAP7_75t_$vt
+      if {$master eq [get_property [get_cells $inst] ref_name]} continue
+      replace_cell $inst $master
+      worst_slack -max
+      set slack [output_slack $latch_name slack_max]
+      if {$slack > $best_slack} {
+        set best $master
+        set best_slack $slack
+      }
+    }
+    if {$best ne [get_property [get_cells $inst] ref_name]} {
+      replace_cell $inst $best
+      worst_slack -max
+    }
+    if {$best ne $original} {
+      puts $report [format "after %s: %s %s to %s, slack %.1f ps" $latch_name $inst $original $best $best_slack]
+    }
+  }
+}
 flush $report
 
 repair_design -slew_margin $setting(ROUTE_SLEW_MARGIN) -cap_margin $setting(ROUTE_SLEW_MARGIN)
@@ -229,6 +320,81 @@ foreach net [$block getNets] {
   if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [dict get $new_pins $name]} continue
   lappend touched $net
 }
+
+# wires into macros and long detours
+# The detailed router dropped a few vias from M5 into an SRAM at its edge without pins, which
+# sign-off finds as shorts with the SRAM and its supply pins. Nets that reach below M5 inside
+# a macro they do not connect to are routed again. So are nets whose wires run over twice
+# their pins' half perimeter plus 30 um: at the top six nets went round a row of partitions
+# on M2 to M5 and reached 1.6 ns of slew.
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macros [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set lower_layers {M1 M2 M3 M4}
+set rerouted_into_macros 0
+set rerouted_detours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $net in $touched} continue
+  set own {}
+  foreach iterm [$net getITerms] { lappend own [$iterm getInst] }
+  set length 0
+  set into_macro 0
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $wire_path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+      if {$into_macro} continue
+      if {$layer ni $lower_layers} continue
+      foreach macro $macros {
+        lassign $macro inst x0 y0 x1 y1
+        if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1 &&
+            $inst ni $own} {
+          set into_macro 1
+          break
+        }
+      }
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set detour 0
+  if {[llength $xs] > 1} {
+    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set detour [expr {$length > 2 * $half_perimeter + 30 * $unit}]
+  }
+  if {$into_macro} { incr rerouted_into_macros }
+  if {$detour} { incr rerouted_detours }
+  if {$into_macro || $detour} { lappend touched $net }
+}
+puts $report "rerouted: $rerouted_into_macros nets below M5 inside a macro, $rerouted_detours detours"
+flush $report
 if {[llength $touched]} {
   foreach net $touched {
     set wire [$net getWire]
