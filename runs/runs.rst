@@ -43,13 +43,21 @@ run  level     change                        synth   stage  WNS     TNS      hol
 23   tone      latch sizing in ECO, 609d4f0  39,460  8_eco  -1.7    -1.7     +6.3   0         0    6,066.9    57.1
 24   combiner  as run 23                     12,324  8_eco  +1.9    0        -3.8   0         4    2,193.1    59.2
 25   top       tree by region, 609d4f0       5,462   8_eco  +31.0   0        +2.1   0         0    1,030.3    --
+26   tone      lockup path sizing in ECO     39,460  8_eco  -8.6    -8.6     +6.3   0         0    6,067.0    57.1
+27   combiner  SRAM clock copies in ECO      12,324  8_eco  -1.7    -1.7     +6.9   0         4    2,200.0    59.4
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Overflow was 0 on every layer wherever it was read. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been
 fixed, and its synthesized count was not kept.
 
-Runs 23 to 25 are the current state of every level, built from an empty
+Runs 26 and 27 are the partitions rebuilt from their routed databases with
+the ECO of the record ``routed_eco``, on 2026-12-23, each judged by a full
+sign-off run. The top's rebuild with that flow did not finish in the same
+round, so run 25 is still the top's current state, on the partitions of runs
+23 and 24.
+
+Runs 23 to 25 were the state of every level, built from an empty
 build folder on 2026-12-23 with the flow of commit 609d4f0 and judged by a
 full sign-off run each. Run 25 is the first top built on the final partition
 views; the record ``top_clock_tree`` gives its clock tree. The record
