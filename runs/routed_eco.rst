@@ -121,3 +121,15 @@ chain's last flop and far from the port::
 
 Sizing does not mend that wire. The latch has to be placed by the port when
 the chains are stitched.
+
+Top rebuild
+-----------
+
+The top was started again from its power grid with the paired M7 straps and
+the new ECO, on the partition views of runs 26 and 27. Global routing ended
+with no overflow (M7 at 0.43% of its resource). The detailed router then read
+2,839 violations after its first pass and was still in its second pass after
+23 minutes, while two partition sign-off runs shared the machine, so the round
+ended without the top's routing. Whether the 0.128 um gap inside each M7 pair
+draws the router's violations is to be read from the next run's report before
+anything else is changed.

@@ -94,7 +94,9 @@ the records of the runs that decided something are in `runs/`.
   the top's grid now pairs its M7 straps with one pair over that point. Its 22
   pins over the slew limit were on nets that the router took round a row of
   partitions, which the ECO now routes again. Its clock slew at TT (102.9 ps
-  on 18 pins) is open.
+  on 18 pins) is open. The rebuild with the paired straps was stopped in
+  detailed routing at 2,839 violations after the first pass, which the next
+  run has to explain (`runs/routed_eco.rst`).
 - The top's 16 M4.S.2 and 50 M4.W.3 markers lie inside an SRAM of the
   combiner, which the check reads there as an empty cell while the
   combiner's own run treats it as the kit's black box and passes the same
