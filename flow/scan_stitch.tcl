@@ -83,6 +83,22 @@ proc lockup_latch {name after} {
   return $latch
 }
 
+proc move_to_port {inst port} {
+  set block [ord::get_db_block]
+  set pins [[$block findBTerm $port] getBPins]
+  if {[llength $pins] == 0} { error "$port has no pin to place [$inst getName] by" }
+  set pin [[lindex $pins 0] getBBox]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  puts "[$inst getName] placed by $port at [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] um"
+}
+
 # Loads left without a driver's purpose are removed, back to the tie cell.
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -153,6 +169,9 @@ proc stitch_chain {index elements} {
     }
     set previous $inst
   }
+  # A latch that ends the chain goes to the scan_out pin: the half period ahead of it takes the
+  # wire across the block, and the path from it to the port keeps only the pin's buffer.
+  if {$kind eq "latch"} { move_to_port $latch "scan_out\[$index\]" }
   drive_port "scan_out\[$index\]" $net
   lappend chain_report "    {\"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\", \"flops\": $flops,\n     \"elements\": \[\n      [join $records ",\n      "]\]}"
   puts "scan chain $index: $flops flops, [llength $records] elements"
