@@ -60,21 +60,33 @@ check-supplies-refuses-%: pdn-%
 
 # full sign-off
 # Every level runs to its verdict, then the project's own checks run, and the target fails at
-# the end if any of them failed.
-SIGNOFF_JOBS ?= 8
+# the end if any of them failed. The levels build side by side, and each partition's sign-off
+# runs as soon as its GDS and views exist, beside the top's build. A level's verdict is kept in
+# build/signoff_LEVEL.status, so one failing level does not stop the others.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 3
 .PHONY: signoff signoff-levels project-checks
 signoff:
-	$(MAKE) --no-print-directory signoff-levels; levels=$$?; \
+	@date -u '+make signoff started %Y-%m-%d %H:%M:%S UTC' | tee build/signoff_time.log
+	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) signoff-levels; levels=$$?; \
 	$(MAKE) --no-print-directory project-checks; checks=$$?; \
+	date -u '+make signoff ended %Y-%m-%d %H:%M:%S UTC' | tee -a build/signoff_time.log; \
 	test $$levels = 0 -a $$checks = 0
 
-signoff-levels: gds-otdr_top views-otdr_tone views-otdr_combiner
+signoff-levels: $(addprefix signoff-level-,$(LEVELS))
 	status=0; \
-	for level in otdr_tone otdr_combiner otdr_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff_$$level.log 2>&1 || status=1; \
+	for level in $(LEVELS); do \
 	  tail -n 1 build/signoff_$$level.log; \
+	  test "$$(head -n 1 build/signoff_$$level.status)" = 0 || status=1; \
 	done; \
 	exit $$status
+
+signoff-level-otdr_tone: gds-otdr_tone views-otdr_tone
+signoff-level-otdr_combiner: gds-otdr_combiner views-otdr_combiner
+signoff-level-otdr_top: gds-otdr_top
+signoff-level-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff_$*.log 2>&1; echo $$? > build/signoff_$*.status
+	date -u '+%Y-%m-%d %H:%M:%S UTC' >> build/signoff_$*.status
 
 PROJECT_CHECKS := scan-shift-otdr_tone scan-shift-otdr_combiner scan-shift-otdr_top scan-shift-refuses \
   xcheck xcheck-refuses check-targets check-targets-refuses flat-timing flat-timing-refuses \

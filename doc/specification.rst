@@ -515,7 +515,8 @@ level               die (um)             core (um)            utilization
 
 The combiner is one SRAM high. Its four fakeram_256x128 stand in one row,
 mirrored in pairs so that two pin edges share a channel, and the four
-fakeram7_256x32 are stacked in pairs in a third channel. The channels leave
+fakeram7_256x32 are stacked in pairs in a third channel, with the 0.24 um
+between the two macros of a stack closed to routing on M1 to M4. The channels leave
 8.7 um of rows, because the macros take 64% of the core at 52% utilization.
 In the top, the combiner is aligned with the north strip so that its north
 pins face the register block, and the area south of it holds no cells. The
@@ -611,7 +612,9 @@ Every flop's SI takes the previous flop's QN, so each flop inverts the chain,
 and a chain of n flops returns its input n cycles later, inverted when n is
 odd. Each chain ends in a DLLx1 latch that is transparent while ``clk`` is low,
 so the next chain, clocked in another partition or behind another branch of
-the tree, has half a period of hold. The top also closes each run of its own
+the tree, has half a period of hold. A partition's closing latch stands by its
+``scan_out`` pin, so the wire from the chain's last flop lies in the half
+period ahead of the latch and not in the port's budget. The top also closes each run of its own
 flops on one clock root with such a latch.
 
 The top's eight chains each carry two tone chains, the first four also a
