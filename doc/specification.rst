@@ -508,15 +508,14 @@ is enlarged by the cell growth that placement repair adds (1% for the tone,
 ==================  ===================  ===================  ===========
 level               die (um)             core (um)            utilization
 ==================  ===================  ===================  ===========
-``otdr_tone``       120.420 x 90.180     118.260 x 88.020     53.9% placed
-``otdr_combiner``   129.330 x 86.400     127.170 x 84.240     52.0% placed
+``otdr_tone``       121.770 x 90.990     119.610 x 88.830     53.8% placed
+``otdr_combiner``   129.492 x 86.400     127.332 x 84.240     52.0% placed
 ``otdr_top``        404.730 x 204.120    402.570 x 201.960
 ==================  ===================  ===================  ===========
 
 The combiner is one SRAM high. Its four fakeram_256x128 stand in one row,
 mirrored in pairs so that two pin edges share a channel, and the four
-fakeram7_256x32 are stacked in pairs in a third channel, with the 0.24 um
-between the two macros of a stack closed to routing on M1 to M4. The channels leave
+fakeram7_256x32 are stacked in pairs in a third channel. The channels leave
 8.7 um of rows, because the macros take 64% of the core at 52% utilization.
 In the top, the combiner is aligned with the north strip so that its north
 pins face the register block, and the area south of it holds no cells. The

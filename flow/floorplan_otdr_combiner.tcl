@@ -53,18 +53,3 @@ set x [expr {$x + $average_width + $channel}]
 foreach name [lrange $averages 2 3] y [list $margin [expr {$margin + $average_height + $stack_gap}]] {
   place_macro -macro_name $name -location [list $x $y] -orientation R0
 }
-
-# The gap inside each stack is too narrow for a route: closed on M1 to M4 it keeps the router
-# from threading wires between the two macros, whose ends then met the macros' edges in vias.
-set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
-foreach {lower upper} $averages {
-  set low [[[$block findInst $lower] getBBox] yMax]
-  set high [[[$block findInst $upper] getBBox] yMin]
-  set box [[$block findInst $lower] getBBox]
-  foreach layer {M1 M2 M3 M4} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $low [$box xMax] $high
-  }
-  puts [format "stack gap of %s and %s closed, y %.3f to %.3f um" $lower $upper \
-    [expr {$low / double($unit)}] [expr {$high / double($unit)}]]
-}
