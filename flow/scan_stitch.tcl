@@ -169,9 +169,13 @@ proc stitch_chain {index elements} {
     }
     set previous $inst
   }
-  # A latch that ends the chain goes to the scan_out pin: the half period ahead of it takes the
-  # wire across the block, and the path from it to the port keeps only the pin's buffer.
-  if {$kind eq "latch"} { move_to_port $latch "scan_out\[$index\]" }
+  # Where SCAN_LATCH_AT_PORT is 1, a latch that ends the chain goes to the scan_out pin: the
+  # half period ahead of it takes the wire across the block, and the path from it to the port
+  # keeps only the pin's buffer. Elsewhere it stays by the chain's last flop.
+  global setting
+  if {$kind eq "latch" && [info exists setting(SCAN_LATCH_AT_PORT)] && $setting(SCAN_LATCH_AT_PORT)} {
+    move_to_port $latch "scan_out\[$index\]"
+  }
   drive_port "scan_out\[$index\]" $net
   lappend chain_report "    {\"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\", \"flops\": $flops,\n     \"elements\": \[\n      [join $records ",\n      "]\]}"
   puts "scan chain $index: $flops flops, [llength $records] elements"

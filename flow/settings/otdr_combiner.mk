@@ -27,6 +27,9 @@ PLACE_CLOCK_LAYERS = M4-M6
 # scan
 SCAN_CHAINS = 4
 SCAN_BAND = 5.4
+# With its closing latches by the scan_out pins the combiner's global route lost up to
+# 190 ps on functional paths and repair stopped in pin access, so they stay by the flops.
+SCAN_LATCH_AT_PORT = 0
 
 # clock tree
 CTS_BUFFERS = 4 8 12
