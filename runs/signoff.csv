@@ -22,10 +22,10 @@ otdr_tone,core_area_um2,10625
 otdr_tone,die_area_um2,11079.9
 otdr_tone,excepted_endpoints,0
 otdr_tone,exceptions,4
-otdr_tone,hold_slack_ns,0.005531
+otdr_tone,hold_slack_ns,0.011662
 otdr_tone,period_ns,1
 otdr_tone,power_mw,12.0254
-otdr_tone,setup_slack_ns,-0.002916
+otdr_tone,setup_slack_ns,0.024278
 otdr_tone,synth_cells,39460
 otdr_tone,timed_endpoints,24140
 otdr_tone,wire_length_um,142185
