@@ -321,6 +321,38 @@ foreach net [$block getNets] {
   lappend touched $net
 }
 
+# The router can stop on a pin that has lost its access point beside a new cell (DRT-1231), on
+# a net that the ECO did not touch: at the top, cfg_code[40]'s SI pin. The wires of each such
+# pin's net are destroyed too, and the route runs again, at most three more times.
+proc eco_detailed_route {} {
+  global build setting report
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/8_eco_drc.rpt -or_seed 7 -verbose 1 \
+      -droute_end_iter $setting(ROUTE_END_ITERATION)} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { lappend pins $pin }
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 3} { error $message }
+    global_route -start_incremental
+    foreach pin [lsort -unique $pins] {
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+      if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance the database does not have" }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts $report "router retry $attempt: no access point at $pin, wires of [$net getName] routed again"
+    }
+    flush $report
+    global_route -end_incremental
+  }
+}
+
 # wires into macros and long detours
 # The detailed router dropped a few vias from M5 into an SRAM at its edge without pins, which
 # sign-off finds as shorts with the SRAM and its supply pins. Nets that reach below M5 inside
@@ -401,8 +433,7 @@ if {[llength $touched]} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental -congestion_report_file $build/8_eco_congestion.rpt
-  detailed_route -output_drc $build/8_eco_drc.rpt -or_seed 7 -verbose 1 \
-    -droute_end_iter $setting(ROUTE_END_ITERATION)
+  eco_detailed_route
   puts $report "repair: [llength $touched] nets rerouted, router violations [detailed_route_num_drvs]"
 }
 

@@ -45,6 +45,8 @@ run  level     change                        synth   stage  WNS     TNS      hol
 25   top       tree by region, 609d4f0       5,462   8_eco  +31.0   0        +2.1   0         0    1,030.3    --
 26   tone      lockup path sizing in ECO     39,460  8_eco  -8.6    -8.6     +6.3   0         0    6,067.0    57.1
 27   combiner  SRAM clock copies in ECO      12,324  8_eco  -1.7    -1.7     +6.9   0         4    2,200.0    59.4
+28   tone      rebuild, latch by scan_out    39,460  8_eco  +24.3   0        +11.7  0         0    6,080.2    57.2
+29   combiner  rebuild, latches by flops     12,324  8_eco  -2.1    -2.1     +6.9   0         2    2,200.0    59.4
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Overflow was 0 on every layer wherever it was read. The overflow report of
