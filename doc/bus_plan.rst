@@ -144,41 +144,40 @@ tones shares its trunk, so its repeaters are counted in both rows. The bits
 are the nets at the segment's partition pins, or at its start registers for
 ``sample.pins`` and ``sample.station``.
 
-The counts below are those of the placed top (``build/otdr_top/5_dpl.odb``,
-read by ``scripts/bus_layers.tcl``), before the clock tree and routing, which
-add hold buffers.
+The counts and wire lengths (um) below are those of the routed top of run 30
+(``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
+flat-timing-eco``, 2026-12-24), after the clock tree, routing and the ECO. The placed top had 42 to 136
+repeaters a segment and depths of at most 4; the repairs of the clock tree,
+routing and ECO stages added the rest, most on the far column's segments
+(``result.combiner3`` now 177 repeaters, depth 12). Which of them are hold
+buffers was not counted.
 
-==========================  ====  =========  =====
-segment                     bits  repeaters  depth
-==========================  ====  =========  =====
-``sample.pins``             41    42         2
-``sample.station``          40    60         2
-``sample.tone0``            41    50         2
-``sample.tone1``            41    45         2
-``sample.tone2``            41    51         2
-``sample.tone3``            41    51         2
-``result.tone0``            82    0          0
-``result.combiner0``        82    82         1
-``result.tone1``            82    2          1
-``result.combiner1``        82    82         1
-``result.tone2``            82    2          1
-``result.combiner2``        82    83         2
-``result.tone3``            82    113        4
-``result.combiner3``        82    136        3
-``configuration.combiner``  155   160        2
-``configuration.tone0``     60    61         2
-``configuration.tone1``     60    61         2
-``configuration.tone2``     60    68         2
-``configuration.tone3``     60    82         2
-``trace.request``           12    24         2
-``trace.answer``            33    1          1
-``status.shots``            17    1          1
-==========================  ====  =========  =====
-
-Wire lengths per layer are read from the routed top by the same script
-(``make bus-layers``) and are not yet measured. The only routed top so far, a
-dry run on the partitions' earlier views, has five unrouted nets, which the
-script refuses.
+======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
+segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
+======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
+sample.pins             41    160        5      0.0  749.7   261.0   443.2   1.8     38.7    0.0    1494.4   143.6
+sample.station          40    98         4      0.0  3549.9  268.1   427.1   3.0     0.0     0.0    4248.1   154.2
+sample.tone0            41    55         4      0.0  2508.2  3660.0  2653.9  1228.4  1745.7  138.2  11934.3  493.2
+sample.tone1            41    52         4      0.0  2354.8  3373.3  2536.2  1227.5  1592.3  89.8   11173.9  493.2
+sample.tone2            41    56         4      0.0  2508.2  3660.5  2655.5  1299.3  1879.0  207.0  12209.4  493.2
+sample.tone3            41    56         4      0.0  2508.2  3660.5  2655.5  1299.3  1879.0  207.0  12209.4  493.2
+result.tone0            82    0          0      0.0  176.8   656.9   225.9   0.2     1.2     0.0    1061.0   51.2
+result.combiner0        82    82         1      0.0  410.0   3063.6  187.1   108.5   0.0     0.0    3769.3   63.5
+result.tone1            82    2          1      0.0  99.1    2294.6  304.6   0.1     0.0     0.0    2698.4   91.3
+result.combiner1        82    86         2      0.0  394.5   3021.7  318.8   3446.7  6.7     283.1  7471.4   103.9
+result.tone2            82    2          1      0.0  299.4   434.9   232.0   16.4    188.3   3.4    1174.4   109.2
+result.combiner2        82    83         2      0.0  1177.6  2801.2  2897.2  1836.8  7101.8  452.7  16267.2  394.5
+result.tone3            82    158        5      0.0  2791.5  6262.5  3845.0  2167.0  2189.7  372.2  17627.9  365.7
+result.combiner3        82    177        12     0.0  2492.9  4734.5  1850.7  2642.1  1213.4  501.8  13435.4  181.9
+configuration.combiner  155   162        2      0.0  817.3   725.0   1307.5  190.7   400.7   0.3    3441.5   141.7
+configuration.tone0     60    60         1      0.0  444.3   250.4   790.4   74.6    86.7    0.0    1646.4   44.1
+configuration.tone1     60    62         2      0.0  370.5   345.9   931.1   68.0    157.9   0.0    1873.3   58.3
+configuration.tone2     60    98         4      0.0  2231.8  453.2   3559.3  90.4    526.3   0.0    6861.1   113.2
+configuration.tone3     60    116        2      0.0  1448.5  442.0   3168.9  125.7   2299.0  0.1    7484.3   156.9
+trace.request           12    24         2      0.0  429.5   58.1    323.8   24.4    423.3   0.0    1259.1   159.3
+trace.answer            33    1          1      0.0  132.0   31.8    141.0   30.2    0.0     0.0    335.0    107.8
+status.shots            17    2          1      0.0  128.6   91.1    663.1   34.4    565.3   0.0    1482.5   96.1
+======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 
 Feedthroughs
 ------------
@@ -211,35 +210,38 @@ hierarchy with the parasitics that the sign-off command extracts from each
 level (``make flat-timing``), in the functional mode. Setup is at SS, hold at
 SS and at FF, in ps.
 
-Not yet measured: flat timing of the routed dry-run top stopped on its five
-unrouted nets, so no segment has a measured slack. A flat run of the placed
-levels, with ideal clocks and estimated wires, is kept in the run records
-(Flat timing). Every segment meets setup and hold there, but those figures
-are not sign-off figures and are not entered here.
+The figures come from ``make flat-timing-eco`` on the levels of runs 28, 29
+and 30 (2026-12-24, commit 2e8e88a), which times each level's final netlist
+with the flow's own extraction (8_eco) and the clocks propagated through the
+built trees. The sign-off command extracts each level again, so its figures
+can differ by a few picoseconds. The record Flat timing gives the whole run.
+Every segment meets setup and hold; the least setup margins are on the far
+column (``sample.tone3`` +63.0 ps, ``result.combiner3`` +83.0 ps) and the
+least hold at FF on ``result.combiner1`` (+4.4 ps).
 
 ==========================  ================  ================  ================
 segment                     setup SS          hold SS           hold FF
 ==========================  ================  ================  ================
-``sample.pins``             not yet measured  not yet measured  not yet measured
-``sample.station``          not yet measured  not yet measured  not yet measured
-``sample.tone0``            not yet measured  not yet measured  not yet measured
-``sample.tone1``            not yet measured  not yet measured  not yet measured
-``sample.tone2``            not yet measured  not yet measured  not yet measured
-``sample.tone3``            not yet measured  not yet measured  not yet measured
-``result.tone0``            not yet measured  not yet measured  not yet measured
-``result.combiner0``        not yet measured  not yet measured  not yet measured
-``result.tone1``            not yet measured  not yet measured  not yet measured
-``result.combiner1``        not yet measured  not yet measured  not yet measured
-``result.tone2``            not yet measured  not yet measured  not yet measured
-``result.combiner2``        not yet measured  not yet measured  not yet measured
-``result.tone3``            not yet measured  not yet measured  not yet measured
-``result.combiner3``        not yet measured  not yet measured  not yet measured
-``configuration.tone0``     not yet measured  not yet measured  not yet measured
-``configuration.tone1``     not yet measured  not yet measured  not yet measured
-``configuration.tone2``     not yet measured  not yet measured  not yet measured
-``configuration.tone3``     not yet measured  not yet measured  not yet measured
-``configuration.combiner``  not yet measured  not yet measured  not yet measured
-``trace.request``           not yet measured  not yet measured  not yet measured
-``trace.answer``            not yet measured  not yet measured  not yet measured
-``status.shots``            not yet measured  not yet measured  not yet measured
+``sample.pins``             +273.6            +50.0             +28.5
+``sample.station``          +654.6            +42.0             +15.7
+``sample.tone0``            +321.6            +177.3            +47.9
+``sample.tone1``            +317.5            +126.2            +19.7
+``sample.tone2``            +65.9             +271.9            +108.6
+``sample.tone3``            +63.0             +278.0            +113.1
+``result.tone0``            +581.3            +61.6             +40.4
+``result.combiner0``        +525.5            +110.1            +15.5
+``result.tone1``            +483.8            +81.2             +57.1
+``result.combiner1``        +503.7            +88.1             +4.4
+``result.tone2``            +483.7            +47.1             +17.8
+``result.combiner2``        +309.9            +102.1            +11.6
+``result.tone3``            +89.7             +39.1             +15.2
+``result.combiner3``        +83.0             +99.1             +9.6
+``configuration.tone0``     +362.9            +260.9            +136.8
+``configuration.tone1``     +386.1            +252.3            +130.5
+``configuration.tone2``     +231.0            +290.7            +140.2
+``configuration.tone3``     +256.2            +323.1            +158.7
+``configuration.combiner``  +412.6            +124.4            +30.5
+``trace.request``           +374.8            +241.0            +74.2
+``trace.answer``            +320.5            +143.7            +69.5
+``status.shots``            +342.0            +196.6            +110.0
 ==========================  ================  ================  ================

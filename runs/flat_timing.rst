@@ -7,34 +7,36 @@ the functional and shift modes, one session each. The constraints are the
 top's own for the mode, with 5% derates and 10% on the SRAMs, whose view is
 typical only. Figures through the SRAMs are therefore estimates.
 
-This run is of the placed databases (5_dpl), before the clock trees and
-routing. The clocks are ideal and the parasitics are estimated from placement,
-so the figures show the state of the design, not its sign-off.
+This run is of the flow's own final databases (8_eco), with the flow's
+extraction and the clocks propagated through the built trees. The sign-off
+command extracts each level again, so its figures can differ by a few
+picoseconds.
 
 This file is written by ``scripts/flat_summary.tcl`` from the sessions of
-``scripts/flat_timing.tcl`` (``make flat-timing-placed``), run at commit
-fef3659 with local changes on 2026-12-23 03:28 UTC.
+``scripts/flat_timing.tcl`` (``make flat-timing-eco``), run at commit 2e8e88a
+with local changes on 2026-12-24 03:38 UTC.
 
 Inputs
 ------
 
 Each level's netlist is ``LEVEL/layout/final.v`` and its parasitics
-``LEVEL/parasitics/CORNER.spef`` under ``build/flat/placed``.
+``LEVEL/parasitics/CORNER.spef`` under ``build/flat/eco/input``.
 
-=================  ==========================================================
+=================  =======================================================================
 level              source
-=================  ==========================================================
-``otdr_tone``      placed build/otdr_tone/5_dpl.odb, 2026-12-23 03:03 UTC
-``otdr_combiner``  placed build/otdr_combiner/5_dpl.odb, 2026-12-23 03:15 UTC
-``otdr_top``       placed build/otdr_top/5_dpl.odb, 2026-12-23 02:32 UTC
-=================  ==========================================================
+=================  =======================================================================
+``otdr_tone``      routed build/otdr_tone/8_eco.v and 8_eco.spef, 2026-12-24 00:43 UTC
+``otdr_combiner``  routed build/otdr_combiner/8_eco.v and 8_eco.spef, 2026-12-24 00:58 UTC
+``otdr_top``       routed build/otdr_top/8_eco.v and 8_eco.spef, 2026-12-24 03:36 UTC
+=================  =======================================================================
 
-The linked design has 173861 cells. The parasitics of each partition are read
-onto every copy (``u_tone0``, ``u_tone1``, ``u_tone2``, ``u_tone3``,
-``u_combiner``). Every loaded driver is annotated. 23 drivers without loads
-have none. They are listed in
-``build/flat/placed/timing/func_SS/unloaded.rpt`` (unread input ports, the
-clock trees' dummy loads and buffers left without a load).
+The linked design has 195008 cells. The 251573 fill, decap and tap cells have
+no timing view and no signal pin, and are not counted. The parasitics of each
+partition are read onto every copy (``u_tone0``, ``u_tone1``, ``u_tone2``,
+``u_tone3``, ``u_combiner``). Every loaded driver is annotated. 668 drivers
+without loads have none. They are listed in
+``build/flat/eco/timing/func_SS/unloaded.rpt`` (unread input ports, the clock
+trees' dummy loads and buffers left without a load).
 
 Whole design
 ------------
@@ -42,14 +44,14 @@ Whole design
 =====  ======  ==============  ==============  =============  =============
 mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  hold TNS (ps)
 =====  ======  ==============  ==============  =============  =============
-func   SS      -99.1           -284.0          +18.2          0.0
-func   FF      +70.8           0.0             -9.9           -1581.0
-shift  SS      +939.3          0.0             +18.2          0.0
-shift  FF      +969.2          0.0             -9.9           -1581.0
+func   SS      -180.4          -517.5          +23.8          0.0
+func   FF      +52.1           0.0             -39.4          -49.2
+shift  SS      +953.2          0.0             +5.3           0.0
+shift  FF      +977.6          0.0             -35.8          -52.9
 =====  ======  ==============  ==============  =============  =============
 
 The twenty worst setup and hold paths of each session are in
-``build/flat/placed/timing/MODE_CORNER/setup.rpt`` and ``hold.rpt``.
+``build/flat/eco/timing/MODE_CORNER/setup.rpt`` and ``hold.rpt``.
 
 Bus segments
 ------------
@@ -62,28 +64,28 @@ functional mode. Slacks are in ps.
 ======================  =======  ========  =======  =======  ==========================================  ==========================================
 segment                 ends     setup SS  hold SS  hold FF  start register                              end register
 ======================  =======  ========  =======  =======  ==========================================  ==========================================
-sample.pins             41/41    +326.0    +18.2    +2.2     ``adc_marker``                              ``marker$_SDFF_PN0_``
-sample.station          40/80    +578.7    +41.5    +15.8    ``sample_y[2]$_DFF_P_``                     ``far_y[2]$_DFF_P_``
-sample.tone0            41/41    +439.1    +114.5   +52.5    ``far_x[18]$_DFF_P_``                       ``u_tone0/sample_x[18]$_DFF_P_``
-sample.tone1            41/41    +445.1    +99.6    +44.3    ``far_x[18]$_DFF_P_``                       ``u_tone1/sample_x[18]$_DFF_P_``
-sample.tone2            41/41    +344.5    +251.0   +146.0   ``far_x[18]$_DFF_P_``                       ``u_tone2/sample_x[18]$_DFF_P_``
-sample.tone3            41/41    +338.2    +252.8   +147.3   ``far_x[18]$_DFF_P_``                       ``u_tone3/sample_x[18]$_DFF_P_``
-result.tone0            82/82    +756.3    +83.3    +36.4    ``u_tone0/res_valid$_SDFF_PN0_``            ``u_result_station0.out_valid$_SDFF_PN0_``
-result.combiner0        82/82    +552.1    +130.2   +59.2    ``u_result_station0.out_first$_SDFF_PN0_``  ``u_combiner/result_first$_SDFF_PN0_``
-result.tone1            82/82    +601.7    +93.2    +41.4    ``u_tone1/res_valid$_SDFF_PN0_``            ``u_result_station1.out_valid$_SDFF_PN0_``
-result.combiner1        82/82    +621.3    +145.0   +66.8    ``station_data[141]$_DFF_P_``               ``u_combiner/result_data[141]$_DFF_P_``
-result.tone2            82/82    +587.1    +85.0    +37.2    ``u_tone2/res_valid$_SDFF_PN0_``            ``u_result_station2.out_valid$_SDFF_PN0_``
-result.combiner2        82/82    +485.6    +146.4   +66.2    ``station_data[238]$_DFF_P_``               ``u_combiner/result_data[238]$_DFF_P_``
-result.tone3            82/82    +411.2    +93.4    +41.5    ``u_tone3/res_first$_SDFF_PN0_``            ``u_result_station3.out_first$_SDFF_PN0_``
-result.combiner3        82/82    +416.0    +93.2    +41.2    ``station_data[272]$_DFF_P_``               ``u_combiner/result_data[272]$_DFF_P_``
-configuration.combiner  155/155  +577.8    +101.8   +45.7    ``cfg_mean_shift[2]$_SDFFE_PN1P_``          ``u_combiner/mean_shift[2]$_DFF_P_``
-configuration.tone0     60/60    +567.5    +102.8   +45.5    ``cfg_code[3]$_SDFFE_PN0P_``                ``u_tone0/code[3]$_DFF_P_``
-configuration.tone1     60/60    +670.2    +105.5   +46.6    ``cfg_code[29]$_SDFFE_PN0P_``               ``u_tone1/code[5]$_DFF_P_``
-configuration.tone2     60/60    +529.3    +178.6   +83.8    ``cfg_nco_step[95]$_SDFFE_PN0P_``           ``u_tone2/nco_step[31]$_DFF_P_``
-configuration.tone3     60/60    +534.5    +177.4   +83.7    ``cfg_nco_step[124]$_SDFFE_PN0P_``          ``u_tone3/nco_step[28]$_DFF_P_``
-trace.request           12/12    +520.4    +251.7   +136.1   ``trace_addr[3]$_DFFE_PP_``                 ``u_combiner/trace_address[3]$_DFF_P_``
-trace.answer            34/34    +345.8    +190.9   +89.2    ``u_combiner/trace_valid$_SDFF_PN0_``       ``trace_word[9]$_DFFE_PP_``
-status.shots            18/18    +408.0    +253.2   +117.5   ``u_combiner/acq_shots[3]$_SDFFE_PP0P_``    ``u_sequencer.shots_match$_SDFF_PN0_``
+sample.pins             41/41    +273.6    +50.0    +28.5    ``adc_marker``                              ``marker$_SDFF_PN0_``
+sample.station          40/80    +654.6    +42.0    +15.7    ``sample_y[1]$_DFF_P_``                     ``far_y[1]$_DFF_P_``
+sample.tone0            41/41    +321.6    +177.3   +47.9    ``far_x[4]$_DFF_P_``                        ``u_tone0/sample_x[4]$_DFF_P_``
+sample.tone1            41/41    +317.5    +126.2   +19.7    ``far_x[4]$_DFF_P_``                        ``u_tone1/sample_x[4]$_DFF_P_``
+sample.tone2            41/41    +65.9     +271.9   +108.6   ``far_marker$_SDFF_PN0_``                   ``u_tone2/marker$_SDFF_PN0_``
+sample.tone3            41/41    +63.0     +278.0   +113.1   ``far_x[0]$_DFF_P_``                        ``u_tone3/sample_x[0]$_DFF_P_``
+result.tone0            82/82    +581.3    +61.6    +40.4    ``u_tone0/res_valid$_SDFF_PN0_``            ``u_result_station0.out_valid$_SDFF_PN0_``
+result.combiner0        82/82    +525.5    +110.1   +15.5    ``u_result_station0.out_first$_SDFF_PN0_``  ``u_combiner/result_first$_SDFF_PN0_``
+result.tone1            82/82    +483.8    +81.2    +57.1    ``u_tone1/res_valid$_SDFF_PN0_``            ``u_result_station1.out_valid$_SDFF_PN0_``
+result.combiner1        82/82    +503.7    +88.1    +4.4     ``station_data[96]$_DFF_P_``                ``u_combiner/result_data[96]$_DFF_P_``
+result.tone2            82/82    +483.7    +47.1    +17.8    ``u_tone2/res_valid$_SDFF_PN0_``            ``u_result_station2.out_valid$_SDFF_PN0_``
+result.combiner2        82/82    +309.9    +102.1   +11.6    ``station_data[197]$_DFF_P_``               ``u_combiner/result_data[197]$_DFF_P_``
+result.tone3            82/82    +89.7     +39.1    +15.2    ``u_tone3/res_data[25]$_SDFF_PN1_``         ``station_data[265]$_DFF_P_``
+result.combiner3        82/82    +83.0     +99.1    +9.6     ``station_data[277]$_DFF_P_``               ``u_combiner/result_data[277]$_DFF_P_``
+configuration.combiner  155/155  +412.6    +124.4   +30.5    ``cfg_mean_shift[2]$_SDFFE_PN1P_``          ``u_combiner/mean_shift[2]$_DFF_P_``
+configuration.tone0     60/60    +362.9    +260.9   +136.8   ``cfg_shift[3]$_SDFFE_PN0P_``               ``u_tone0/shift[3]$_DFF_P_``
+configuration.tone1     60/60    +386.1    +252.3   +130.5   ``cfg_code[30]$_SDFFE_PN0P_``               ``u_tone1/code[6]$_DFF_P_``
+configuration.tone2     60/60    +231.0    +290.7   +140.2   ``cfg_nco_step[72]$_SDFFE_PN0P_``           ``u_tone2/nco_step[8]$_DFF_P_``
+configuration.tone3     60/60    +256.2    +323.1   +158.7   ``cfg_nco_step[115]$_SDFFE_PN0P_``          ``u_tone3/nco_step[19]$_DFF_P_``
+trace.request           12/12    +374.8    +241.0   +74.2    ``trace_addr[10]$_DFFE_PP_``                ``u_combiner/trace_address[10]$_DFF_P_``
+trace.answer            34/34    +320.5    +143.7   +69.5    ``u_combiner/trace_valid$_SDFF_PN0_``       ``trace_word[2]$_DFFE_PP_``
+status.shots            18/18    +342.0    +196.6   +110.0   ``u_combiner/acq_shots[0]$_SDFFE_PP0P_``    ``u_sequencer.shots_match$_SDFF_PN0_``
 ======================  =======  ========  =======  =======  ==========================================  ==========================================
 
 Segments whose end registers differ from the RTL's: ``sample.station`` (40 of
@@ -95,90 +97,82 @@ Their worst figures:
 =====  ======  ================  ===============
 mode   corner  worst setup (ps)  worst hold (ps)
 =====  ======  ================  ===============
-shift  SS      +6677.7           +18.2
-shift  FF      +6796.5           +2.2
+shift  SS      +6618.5           +39.1
+shift  FF      +6760.1           +4.4
 =====  ======  ================  ===============
 
 Layers, repeaters and feedthroughs
 ----------------------------------
 
-Wire lengths per layer and repeaters are not measured in this run, because
-they need the top's routed database. Paths that enter a partition and leave it
-without a register, in flat timing: 0.
+Wire lengths (um) and repeaters of the top's nets on each segment, read from
+``build/otdr_top/8_eco.odb`` by ``scripts/bus_layers.tcl``. A repeater is a
+buffer or inverter of the top, and the depth is the most repeaters that one
+bit passes.
+
+======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
+segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
+======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
+sample.pins             41    160        5      0.0  749.7   261.0   443.2   1.8     38.7    0.0    1494.4   143.6
+sample.station          40    98         4      0.0  3549.9  268.1   427.1   3.0     0.0     0.0    4248.1   154.2
+sample.tone0            41    55         4      0.0  2508.2  3660.0  2653.9  1228.4  1745.7  138.2  11934.3  493.2
+sample.tone1            41    52         4      0.0  2354.8  3373.3  2536.2  1227.5  1592.3  89.8   11173.9  493.2
+sample.tone2            41    56         4      0.0  2508.2  3660.5  2655.5  1299.3  1879.0  207.0  12209.4  493.2
+sample.tone3            41    56         4      0.0  2508.2  3660.5  2655.5  1299.3  1879.0  207.0  12209.4  493.2
+result.tone0            82    0          0      0.0  176.8   656.9   225.9   0.2     1.2     0.0    1061.0   51.2
+result.combiner0        82    82         1      0.0  410.0   3063.6  187.1   108.5   0.0     0.0    3769.3   63.5
+result.tone1            82    2          1      0.0  99.1    2294.6  304.6   0.1     0.0     0.0    2698.4   91.3
+result.combiner1        82    86         2      0.0  394.5   3021.7  318.8   3446.7  6.7     283.1  7471.4   103.9
+result.tone2            82    2          1      0.0  299.4   434.9   232.0   16.4    188.3   3.4    1174.4   109.2
+result.combiner2        82    83         2      0.0  1177.6  2801.2  2897.2  1836.8  7101.8  452.7  16267.2  394.5
+result.tone3            82    158        5      0.0  2791.5  6262.5  3845.0  2167.0  2189.7  372.2  17627.9  365.7
+result.combiner3        82    177        12     0.0  2492.9  4734.5  1850.7  2642.1  1213.4  501.8  13435.4  181.9
+configuration.combiner  155   162        2      0.0  817.3   725.0   1307.5  190.7   400.7   0.3    3441.5   141.7
+configuration.tone0     60    60         1      0.0  444.3   250.4   790.4   74.6    86.7    0.0    1646.4   44.1
+configuration.tone1     60    62         2      0.0  370.5   345.9   931.1   68.0    157.9   0.0    1873.3   58.3
+configuration.tone2     60    98         4      0.0  2231.8  453.2   3559.3  90.4    526.3   0.0    6861.1   113.2
+configuration.tone3     60    116        2      0.0  1448.5  442.0   3168.9  125.7   2299.0  0.1    7484.3   156.9
+trace.request           12    24         2      0.0  429.5   58.1    323.8   24.4    423.3   0.0    1259.1   159.3
+trace.answer            33    1          1      0.0  132.0   31.8    141.0   30.2    0.0     0.0    335.0    107.8
+status.shots            17    2          1      0.0  128.6   91.1    663.1   34.4    565.3   0.0    1482.5   96.1
+======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
+
+Partition outputs wired to partition inputs without a register of the top: 0.
+Paths that enter a partition and leave it without a register, in flat timing:
+0.
 
 Findings
 --------
 
-Every bus segment meets setup and hold in both modes and at both corners. The
-least margins are setup on ``sample.pins`` (+326.0 ps, the marker input) and
-``sample.tone3`` (+338.2 ps, the far column), and hold at FF on
-``sample.pins`` (+2.2 ps). Both checks for feedthroughs found none: no path
-enters a partition and leaves it without a register, and the placed top wires
-no partition output to a partition input apart from the scan joins.
+Every bus segment meets setup and hold at both corners in both modes. The
+least setup margins are on the far column, ``sample.tone3`` (+63.0 ps) and
+``result.combiner3`` (+83.0 ps), and the least hold at FF is on
+``result.combiner1`` (+4.4 ps). Neither check for feedthroughs found one.
 
-Four of the five setup misses at SS in the functional mode are scan joins
-between levels. Each starts at a lockup latch, which opens on the falling
-edge, and ends at the scan input of the first flop of the next chain, so it
-has half a cycle. Holding ``scan_en`` at 0 does not remove the scan input's
-setup check, so these paths are timed in the functional mode as well::
+The four worst setup paths at SS in the functional mode (-180.4 to -91.9 ps)
+are scan joins from the combiner's lockup latches to the first scan flops of
+``u_tone0``. Each opens on the falling edge and has half a cycle; holding
+``scan_en`` at 0 does not remove the scan input's setup check. In the shift
+mode they pass with the 10 ns test clock (+953.2 ps worst at SS). The combiner
+keeps its closing latches by their flops (record Third round), so each join
+starts deep inside the combiner. The fifth, -2.1 ps inside the combiner
+(``u_weight.weight_q[14]`` to ``u_weight.weighted_sum_q[22]``), equals the
+combiner's own sign-off figure.
 
-    500.00  500.00   clock clk (fall edge)
-     84.92  584.92 ^ u_combiner/scan_lockup_1_527/Q (DLLx1_ASAP7_75t_L)
-     18.58 1028.40 ^ u_tone0/u_mixer.sample_delay[128]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
-            929.30   data required time
-            -99.10   slack (VIOLATED)
-
-The others are ``scan_lockup_4_302`` of the top to ``u_tone2`` (-89.4 ps) and
-two more joins from ``u_combiner`` to ``u_tone0`` (-76.3 and -17.4 ps). They
-carry data only in the shift mode, where they pass with the 10 ns clock, but
-the functional mode counts them until the joins are buffered in the channels
-or given a written exception. The fifth miss (-1.8 ps, ``mean_shift`` to
-``mean`` in the combiner) and the hold misses at FF (-9.9 ps worst, -1581.0 ps
-in total, all at the combiner's SRAM inputs) equal the combiner's own figures
-at placement, before its clock tree and hold repair.
-
-An earlier run on the partitions placed at 01:39 and 01:42 UTC, with the same
-top, is given for comparison:
-
-==================================  ============  ============
-figure                              earlier run   this run
-==================================  ============  ============
-func SS setup WNS (ps)              -276.5        -99.1
-func SS setup TNS (ps)              -2063.5       -284.0
-func FF hold WNS (ps)               -9.4          -9.9
-worst segment setup, SS (ps)        +326.0        +326.0
-==================================  ============  ============
-
-Its worst paths were the chain ends of ``u_tone3`` to ``scan_out[4]`` ..
-``scan_out[7]`` (-276.5 ps), each from a lockup latch against an output delay
-of 0. On the newer partition placements those ends pass.
-
-Both refusals were seen to fail. ``make flat-timing-refuses``, with the
-combiner's SPEF cut after its first thousand nets, stopped with::
-
-    Error: flat_timing.tcl, 147 13198 loaded drivers lack parasitics
-
-``make bus-layers-refuses``, with ``smp_x[0]`` of ``u_tone1`` moved onto the
-net of ``res_data[0]`` of ``u_tone0``, stopped with::
-
-    Error: bus_layers.tcl, 221 partition pins wired straight to partition pins:
-    {u_tone0/res_data[0] -> u_tone1/smp_x[0]}
+Hold at FF misses on two AXI write-data inputs, ``s_axi_wdata[20]`` (-39.4 ps)
+and ``s_axi_wdata[19]`` (-8.0 ps), into ``u_axi.write_data``, and by 1.8 ps
+from ``register_rst_n`` to ``shots[9]``. The flow leaves the AXI ports out of
+its sessions with both corners and repairs their hold in the clock tree stage,
+one corner a session; the routed ECO runs with both corners and does not see
+them.
 
 Not checked
 -----------
 
-- Clock trees, routing and extraction: the clocks are ideal and the wires are
-  estimated from placement.
-
-- Wire lengths per layer and repeaters of the routed top.
+- The sign-off extraction: the parasitics are the flow's own, and the sign-off
+  command extracts each level again.
 
 - The registers of the segments named above that the paths do not reach.
 
 - Paths through the SRAMs rest on their typical view with a 10% derate and are
   estimates.
-
-- The routed levels. The top was not yet routed, so neither ``make
-  flat-timing`` on the sign-off exports nor ``make flat-timing-eco`` on the
-  flow's own final databases could run, and ``make bus-layers`` read only the
-  placed top, whose nets have no wires yet.
 

@@ -53,6 +53,12 @@ Overflow was 0 on every layer wherever it was read. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been
 fixed, and its synthesized count was not kept.
 
+Runs 28 to 30 are every level rebuilt from an empty build folder on
+2026-12-24 with the flow of commit 2e8e88a, each judged by a full sign-off
+run; the record ``third_round`` gives the changes, causes and stage times.
+The combiner's two router markers remain after the ECO; the top's ECO left
+93, of which the sign-off DRC reads TOP_DRC_SHORT.
+
 Runs 26 and 27 are the partitions rebuilt from their routed databases with
 the ECO of the record ``routed_eco``, on 2026-12-23, each judged by a full
 sign-off run. The top's rebuild with that flow did not finish in the same
