@@ -47,6 +47,7 @@ run  level     change                        synth   stage  WNS     TNS      hol
 27   combiner  SRAM clock copies in ECO      12,324  8_eco  -1.7    -1.7     +6.9   0         4    2,200.0    59.4
 28   tone      rebuild, latch by scan_out    39,460  8_eco  +24.3   0        +11.7  0         0    6,080.2    57.2
 29   combiner  rebuild, latches by flops     12,324  8_eco  -2.1    -2.1     +6.9   0         2    2,200.0    59.4
+30   top       rebuild, M7 pairs, new ECO    5,462   8_eco  +17.9   0        -41.1  0         93   1,048.8    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Overflow was 0 on every layer wherever it was read. The overflow report of
@@ -57,7 +58,9 @@ Runs 28 to 30 are every level rebuilt from an empty build folder on
 2026-12-24 with the flow of commit 2e8e88a, each judged by a full sign-off
 run; the record ``third_round`` gives the changes, causes and stage times.
 The combiner's two router markers remain after the ECO; the top's ECO left
-93, of which the sign-off DRC reads TOP_DRC_SHORT.
+93, and the sign-off DRC, on 173 of the top's 861 windows, found none of them
+beside the 66 markers inside the combiner's SRAM that are listed as a limit of
+the check.
 
 Runs 26 and 27 are the partitions rebuilt from their routed databases with
 the ECO of the record ``routed_eco``, on 2026-12-23, each judged by a full

@@ -32,16 +32,16 @@ otdr_tone,wire_length_um,142185
 otdr_top,bench_bin_cycles,8
 otdr_top,bench_marker_latency,36
 otdr_top,bench_missed_bins,0
-otdr_top,cell_area_um2,1030.28
+otdr_top,cell_area_um2,1048.8
 otdr_top,core_area_um2,82537.8
 otdr_top,die_area_um2,83858
 otdr_top,excepted_endpoints,49
 otdr_top,exceptions,14
-otdr_top,hold_slack_ns,0.002099
+otdr_top,hold_slack_ns,-0.04107
 otdr_top,max_delays_ns,1
 otdr_top,period_ns,1
-otdr_top,power_mw,107.422
-otdr_top,setup_slack_ns,0.031008
+otdr_top,power_mw,107.482
+otdr_top,setup_slack_ns,0.017899
 otdr_top,synth_cells,5462
 otdr_top,timed_endpoints,6821
-otdr_top,wire_length_um,190151
+otdr_top,wire_length_um,193078

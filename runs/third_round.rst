@@ -142,4 +142,32 @@ known.
 Top: sign-off
 -------------
 
-TOP_SIGNOFF
+The top's run ended ``SIGNOFF FAIL otdr_top (not signed off): 23 passed;
+failed: slack; open: ir, drc, clocks, electrical, levels``. Setup passes at
+every corner in both modes (+17.9 ps); routing, LVS, crossings, equivalence,
+gate-level simulation, bench, coverage and mutants pass. Its misses:
+
+======================  ==================================================
+check                   figure (run 30)
+======================  ==================================================
+hold                    -41.1 ps at FF in shift mode, -39.4 ps in func
+                        mode, s_axi_wdata[20] to u_axi.write_data[20]
+supply drop             4.37% VDD at clkbuf_leaf_7_clk_channel_a, 4.35% VSS
+                        at the combiner's centre (limit 2.0%)
+clock slew at TT        126.5 ps on 9 of 1,231 pins
+signal slew at SS       8 pins, 963 ps on the test_mode net
+drc                     16 M4.S.2 and 50 M4.W.3 inside the combiner's SRAM
+levels                  the partitions' runs are FAIL (tone) and OPEN
+======================  ==================================================
+
+The slack check read the pending list before the hold row was written, so it
+counts as failed; the row now stands with its cause. The drop fell from 5.63%
+with the paired M7 straps. ``test_mode`` runs unbuffered from its port to the
+five partitions and the clock divider, because port buffering and repair skip
+an input held by case analysis. The M4 markers inside the combiner's SRAM are
+the same as in run 25, and stay listed as a limit of the check.
+
+The top's scan shift passed on its eight chains (27,233 flops, 0
+mismatches), as did the four-state reset simulation. ``check_targets`` on the
+routed top passes every target but the reserved M6, where it counts top M6
+shapes on the partitions' edges.

@@ -33,7 +33,7 @@ it found and the stage times of the rebuild.
 |---|---|---|---|---|
 | `otdr_tone` | 121.8 x 91.0, 119.6 x 88.8 | 53.8%, 57.2% | FAIL, 24 checks passed (run 28) | clocks (listed); slack and record only for a pending row and a recorded figure that this round outdated, both renewed since (`--only slack --record`: slack passes) |
 | `otdr_combiner` | 129.5 x 86.4, 127.3 x 84.2 | 52.0%, 59.4% | OPEN, 23 checks passed (run 29) | routing, ir, slack, clocks, electrical (listed) |
-| `otdr_top` | 407.6 x 205.7, 405.4 x 203.6 | not a target (its core includes the partitions) | TOP_VERDICT (run 30) | TOP_FAILED |
+| `otdr_top` | 407.6 x 205.7, 405.4 x 203.6 | not a target (its core includes the partitions) | FAIL, 23 checks passed (run 30) | slack (hold on AXI inputs, listed since the run), ir, drc, clocks, electrical, levels (listed) |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -46,8 +46,8 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | hold, tone | 0 or better | +11.7 ps | sign-off, run 28 |
 | setup, combiner | 0 or better | -2.1 ps on 1 endpoint | sign-off, SS, run 29 |
 | hold, combiner | 0 or better | +6.9 ps | sign-off, run 29 |
-| setup, top | 0 or better | met at every corner in both modes | sign-off, run 30 |
-| hold, top | 0 or better | -39.4 ps at FF on 3 AXI write-data inputs, -13.8 ps at TT on 1 | sign-off, run 30 |
+| setup, top | 0 or better | +17.9 ps | sign-off, run 30 |
+| hold, top | 0 or better | -41.1 ps at FF in shift mode and -39.4 ps in func mode on AXI write-data inputs | sign-off, run 30 |
 | static IR drop | 1.0% per partition, 2.0% top | tone passed, combiner 1.47%, top 4.37% | sign-off, runs 28 to 30 |
 | clock slew at TT | at most 60 ps | tone 115.8 ps on 1 pin, combiner 80.0 ps on 9 pins, top 126.5 ps on 9 pins | sign-off, runs 28 to 30 |
 | SLVT share | at most 25% | 0% at every level | `make check-targets`, runs 28 to 30 |
@@ -87,7 +87,7 @@ the records of the runs that decided something are in `runs/`.
 
 ### Open
 
-- The top's hold misses by 39.4 ps at FF on AXI write-data inputs, which the
+- The top's hold misses by 41.1 ps at FF (shift mode) on AXI write-data inputs, which the
   flow repairs only in its clock tree stage; the routed ECO has to repair them
   one corner a session too.
 - Supply drop: the top reads 4.37% (limit 2.0%) around the combiner's feed,
@@ -106,7 +106,9 @@ the records of the runs that decided something are in `runs/`.
   shapes at the partitions' edges.
 - The top's 16 M4.S.2 and 50 M4.W.3 markers of the last round lay inside an
   SRAM of the combiner, which the check reads there as an empty cell; they
-  are listed as a limit of the check (TOP_DRC).
+  are listed as a limit of the check. Run 30 found the same 16 and 50 and no
+  other marker, on 173 of the die's 861 windows that the deck sampled, so the
+  93 router violations are neither confirmed nor ruled out.
 - `make signoff` has not been run end to end, so its run time is not known;
   the stage times of this round's rebuild are in `runs/third_round.rst`.
 
