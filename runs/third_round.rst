@@ -171,3 +171,13 @@ The top's scan shift passed on its eight chains (27,233 flops, 0
 mismatches), as did the four-state reset simulation. ``check_targets`` on the
 routed top passes every target but the reserved M6, where it counts top M6
 shapes on the partitions' edges.
+
+Weakness found
+--------------
+
+The ECO's retry after DRT-1231 calls ``global_route -end_incremental`` without
+a report file, and the global router then wrote its congestion report into
+the working folder under a file name of one control character. The retry
+should name ``-congestion_report_file`` as the stage's other incremental
+routes do; that is not yet changed, so a rerun of the top's ECO leaves that
+file again.
