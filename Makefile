@@ -67,6 +67,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 3
 .PHONY: signoff signoff-levels project-checks
 signoff:
+	@mkdir -p build
 	@date -u '+make signoff started %Y-%m-%d %H:%M:%S UTC' | tee build/signoff_time.log
 	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) signoff-levels; levels=$$?; \
 	$(MAKE) --no-print-directory project-checks; checks=$$?; \

@@ -16,6 +16,14 @@ set report [open $build/6_cts.rpt a]
 puts $report [format "before %s session: setup wns %.1f ps, hold wns %.1f ps" $corner \
   [worst_slack -max] [worst_slack -min]]
 
+# axi_clk reaches the AXI registers in channel c from its select gate in the north strip, over
+# about 180 um of trunk. Routed, that trunk came 55 ps later than the placement estimate, and
+# the AXI inputs that this session had repaired to +15 ps missed hold by 39.4 ps at FF after
+# the routed ECO, which does not time them. Hold from axi_aclk into axi_clk is repaired here
+# with CTS_AXI_HOLD_EXTRA more uncertainty; the sign-off constraints keep their own.
+set_clock_uncertainty -hold [expr {8 + $setting(CTS_AXI_HOLD_EXTRA)}] \
+  -from [get_clocks axi_aclk] -to [get_clocks axi_clk]
+
 # The fast session sees no setup at SS, so the slow one mends setup before its own hold.
 if {$corner eq "SS"} { repair_timing -setup -setup_margin 0 -skip_buffer_removal }
 repair_timing -hold -hold_margin $setting(CTS_HOLD_MARGIN)

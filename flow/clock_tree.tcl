@@ -14,6 +14,34 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# closing latches by their ports off the tree
+# Where SCAN_LATCH_AT_PORT is 1, the latch that closes a chain stands by its scan_out pin but
+# was wired to the clock net of the chain's last flop. The builder left such a net, behind a
+# clock gate, with a 114 um wire to the latch and 115.8 ps of clock slew at TT against a
+# limit of 60 ps. The latch only needs clk in shift mode, where every clock gate is open, so
+# it rejoins the nearest leaf of clk itself once the tree is built, as the SRAMs do.
+set latch_pins {}
+if {[info exists setting(SCAN_LATCH_AT_PORT)] && $setting(SCAN_LATCH_AT_PORT)} {
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net eq "NULL"} continue
+    set at_port [llength [$q_net getBTerms]]
+    foreach iterm [$q_net getITerms] {
+      if {[$iterm isOutputSignal] || $at_port} continue
+      set load [$iterm getInst]
+      if {![string match BUF* [[$load getMaster] getName]]} continue
+      set out [[$load findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getBTerms]]} { set at_port 1 }
+    }
+    if {!$at_port} continue
+    set iterm [$inst findITerm CLK]
+    lappend latch_pins $iterm
+    $iterm disconnect
+  }
+  if {![llength $latch_pins]} { error "SCAN_LATCH_AT_PORT is 1, but no lockup latch drives a scan_out port" }
+}
+
 # tree
 # The platform's clock wire estimate is M2-like. The tree is routed on M4 to M6, so its
 # buffers are spaced for M5's resistance.
@@ -56,9 +84,9 @@ proc driver_of {net} {
   }
   return ""
 }
-if {[llength $sram_pins]} {
+if {[llength $sram_pins] || [llength $latch_pins]} {
   set leaves [leaf_nets]
-  foreach iterm $sram_pins {
+  foreach iterm [concat $sram_pins $latch_pins] {
     lassign [$iterm getAvgXY] - px py
     set best ""
     set best_distance 1e18
@@ -73,11 +101,12 @@ if {[llength $sram_pins]} {
       }
     }
     $iterm connect $best
-    puts [format "%s/clk on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
+    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
-  # The leaves that took an SRAM have longer wires, which left 83 ps of clock slew at TT on
-  # the registers beside the SRAMs against a limit of 60 ps.
+  # The leaves that took an SRAM or a latch have longer wires, which left 83 ps of clock slew
+  # at TT on the registers beside the SRAMs against a limit of 60 ps.
   repair_clock_nets
 }
 

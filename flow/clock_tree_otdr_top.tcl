@@ -147,9 +147,16 @@ clock_tree_synthesis -clk_nets $region_nets -root_buf BUFx12_ASAP7_75t_$vt \
   -repair_clock_nets
 
 # divider and partition branches
+# The divider's branch ends in a buffer beside the divider flop, as a partition's does at its
+# pin: driven from the hub alone, the 94 um to the flop in the north strip reached 126.5 ps of
+# clock slew at TT (limit 60). Moving the flop and its select gate to the hub instead put
+# axi_clk's north region 100 ps later and the hub's other branches took delay buffers to match.
 set divider_net [clock_net clk_divider]
 foreach iterm $divider_pins { $iterm connect $divider_net }
-dict set branches divider [add_buffer clkbuf_divider 12 $hub_net $divider_net $hub_x $hub_y]
+lassign [[$divider findITerm CLK] getAvgXY] - divider_x divider_y
+set divider_trunk [clock_net clk_divider_trunk]
+add_buffer clkbuf_divider_pin 12 $divider_trunk $divider_net $divider_x $divider_y
+dict set branches divider [add_buffer clkbuf_divider 12 $hub_net $divider_trunk $hub_x $hub_y]
 
 # Each partition's branch ends in a buffer just outside the partition's clock pin.
 dict for {name iterm} $partition_pins {

@@ -349,7 +349,7 @@ proc eco_detailed_route {} {
       puts $report "router retry $attempt: no access point at $pin, wires of [$net getName] routed again"
     }
     flush $report
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $build/8_eco_congestion_retry$attempt.rpt
   }
 }
 

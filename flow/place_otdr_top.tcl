@@ -13,9 +13,16 @@ source flow/scan_stitch.tcl
 global_connect
 
 # repair at both corners
+# test_mode is left free for the port buffers and the slew repair: held at 0 by case analysis,
+# it was skipped by both and reached 963 ps of slew at SS on its way from the south edge to the
+# five partitions and the divider's select gate. Timing repair sees it held again, since with
+# both inputs of the select gate free the timer pairs a launch through the divider with a
+# capture through the shift input.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0
 
 # legalize
