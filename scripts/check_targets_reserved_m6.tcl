@@ -92,6 +92,29 @@ foreach partition $setting(PARTITIONS) {
   }
   verdict [expr {!$blocked}] "$partition abstract leaves M6 open over y [um $low] to [um $high] um ($blocked obstructions)"
 
+  # The abstract keeps a pin clearance free of obstructions along its edges, so that the top
+  # reaches the pins from outside the outline. Its largest M1 obstruction spans the rest, and
+  # an M6 shape counts as over the partition where it reaches past that clearance. Shapes
+  # inside the clearance alone are counted in a note.
+  set inner {}
+  set largest 0
+  foreach obstruction [$master getObstructions] {
+    if {[[$obstruction getTechLayer] getName] ne "M1"} continue
+    set area [expr {double([$obstruction getDX]) * [$obstruction getDY]}]
+    if {$area <= $largest} continue
+    set largest $area
+    set inner [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  }
+  if {![llength $inner]} {
+    verdict 0 "$partition abstract has no M1 obstruction to tell its pin clearance from"
+    continue
+  }
+  lassign $inner clear_x0 clear_y0 clear_x1 clear_y1
+  set clear_x1 [expr {[$master getWidth] - $clear_x1}]
+  set clear_y1 [expr {[$master getHeight] - $clear_y1}]
+  set clearance [tcl::mathfunc::max $clear_x0 $clear_y0 $clear_x1 $clear_y1]
+  verdict [expr {$clearance <= 1000}] "$partition abstract keeps a pin clearance of [um $clearance] um at most, 1 um allowed"
+
   set instances [lmap inst [$block getInsts] {if {[$inst getMaster] ne $master} continue; set inst}]
   verdict [llength $instances] "$partition has [llength $instances] instances"
   foreach inst $instances {
@@ -115,16 +138,26 @@ foreach partition $setting(PARTITIONS) {
       }
     }
 
+    set inner_x0 [expr {[$box xMin] + $clearance}]
+    set inner_y0 [expr {[$box yMin] + $clearance}]
+    set inner_x1 [expr {[$box xMax] - $clearance}]
+    set inner_y1 [expr {[$box yMax] - $clearance}]
     set over 0
+    set at_edge 0
     set outside {}
     foreach shape $signal {
       lassign $shape layer x0 y0 x1 y1
       if {$x1 <= [$box xMin] || $x0 >= [$box xMax] || $y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+      if {$x1 <= $inner_x0 || $x0 >= $inner_x1 || $y1 <= $inner_y0 || $y0 >= $inner_y1} {
+        incr at_edge
+        continue
+      }
       incr over
       if {$y0 < $band_low || $y1 > $band_high} { lappend outside [format "(%s %s)" [um $x0] [um $y0]] }
     }
+    puts "note: $name: $at_edge top M6 signal shapes within the [um $clearance] um pin clearance inside its outline"
     verdict [expr {![llength $outside]}] \
-      "$name ($orientation): $over top M6 signal shapes over it, [llength $outside] outside its band y [um $band_low] to [um $band_high] um[listed $outside]"
+      "$name ($orientation): $over top M6 signal shapes over it past the pin clearance, [llength $outside] outside its band y [um $band_low] to [um $band_high] um[listed $outside]"
   }
 }
 
