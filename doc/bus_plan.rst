@@ -144,39 +144,40 @@ tones shares its trunk, so its repeaters are counted in both rows. The bits
 are the nets at the segment's partition pins, or at its start registers for
 ``sample.pins`` and ``sample.station``.
 
-The counts and wire lengths (um) below are those of the routed top of run 30
+The counts and wire lengths (um) below are those of the routed top of run 33
 (``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
-flat-timing-eco``, 2026-12-24), after the clock tree, routing and the ECO. The placed top had 42 to 136
-repeaters a segment and depths of at most 4; the repairs of the clock tree,
-routing and ECO stages added the rest, most on the far column's segments
-(``result.combiner3`` now 177 repeaters, depth 12). Which of them are hold
-buffers was not counted.
+flat-timing``, 2026-12-24, commit cf562f0), after the clock tree, routing and
+the ECO. The sample buses carry the most (``sample.tone1`` 323 repeaters,
+depth 12); which stage added each repeater, and which are hold buffers, was
+not counted for this run. The longest net of
+``configuration.tone3`` is 451.7 um, against 156.9 um in run 30 (record Flat
+timing).
 
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
-sample.pins             41    160        5      0.0  749.7   261.0   443.2   1.8     38.7    0.0    1494.4   143.6
-sample.station          40    98         4      0.0  3549.9  268.1   427.1   3.0     0.0     0.0    4248.1   154.2
-sample.tone0            41    55         4      0.0  2508.2  3660.0  2653.9  1228.4  1745.7  138.2  11934.3  493.2
-sample.tone1            41    52         4      0.0  2354.8  3373.3  2536.2  1227.5  1592.3  89.8   11173.9  493.2
-sample.tone2            41    56         4      0.0  2508.2  3660.5  2655.5  1299.3  1879.0  207.0  12209.4  493.2
-sample.tone3            41    56         4      0.0  2508.2  3660.5  2655.5  1299.3  1879.0  207.0  12209.4  493.2
-result.tone0            82    0          0      0.0  176.8   656.9   225.9   0.2     1.2     0.0    1061.0   51.2
-result.combiner0        82    82         1      0.0  410.0   3063.6  187.1   108.5   0.0     0.0    3769.3   63.5
-result.tone1            82    2          1      0.0  99.1    2294.6  304.6   0.1     0.0     0.0    2698.4   91.3
-result.combiner1        82    86         2      0.0  394.5   3021.7  318.8   3446.7  6.7     283.1  7471.4   103.9
-result.tone2            82    2          1      0.0  299.4   434.9   232.0   16.4    188.3   3.4    1174.4   109.2
-result.combiner2        82    83         2      0.0  1177.6  2801.2  2897.2  1836.8  7101.8  452.7  16267.2  394.5
-result.tone3            82    158        5      0.0  2791.5  6262.5  3845.0  2167.0  2189.7  372.2  17627.9  365.7
-result.combiner3        82    177        12     0.0  2492.9  4734.5  1850.7  2642.1  1213.4  501.8  13435.4  181.9
-configuration.combiner  155   162        2      0.0  817.3   725.0   1307.5  190.7   400.7   0.3    3441.5   141.7
-configuration.tone0     60    60         1      0.0  444.3   250.4   790.4   74.6    86.7    0.0    1646.4   44.1
-configuration.tone1     60    62         2      0.0  370.5   345.9   931.1   68.0    157.9   0.0    1873.3   58.3
-configuration.tone2     60    98         4      0.0  2231.8  453.2   3559.3  90.4    526.3   0.0    6861.1   113.2
-configuration.tone3     60    116        2      0.0  1448.5  442.0   3168.9  125.7   2299.0  0.1    7484.3   156.9
-trace.request           12    24         2      0.0  429.5   58.1    323.8   24.4    423.3   0.0    1259.1   159.3
-trace.answer            33    1          1      0.0  132.0   31.8    141.0   30.2    0.0     0.0    335.0    107.8
-status.shots            17    2          1      0.0  128.6   91.1    663.1   34.4    565.3   0.0    1482.5   96.1
+sample.pins             41    195        6      0.0  646.2   330.9   475.1   1.3     0.1     0.0    1453.6   142.6
+sample.station          40    99         4      0.0  3827.6  294.3   296.6   4.2     0.0     0.0    4422.8   157.0
+sample.tone0            41    250        9      0.0  2639.4  2598.1  1563.1  1284.9  2582.9  236.0  10904.5  413.4
+sample.tone1            41    323        12     0.0  2894.3  3092.5  1464.2  1228.8  2398.2  236.5  11314.5  413.4
+sample.tone2            41    254        9      0.0  2717.4  2659.1  1584.1  1329.9  2764.8  304.5  11359.8  413.4
+sample.tone3            41    254        9      0.0  2717.4  2659.1  1584.1  1329.9  2764.8  304.5  11359.8  413.4
+result.tone0            82    25         1      0.0  193.2   699.6   223.8   1.1     0.0     0.0    1117.7   54.9
+result.combiner0        82    83         2      0.0  411.8   3051.1  225.8   50.5    1.2     0.0    3740.4   69.4
+result.tone1            82    2          1      0.0  75.8    2419.6  284.2   24.7    0.0     0.0    2804.4   91.6
+result.combiner1        82    85         2      0.0  425.7   3204.3  396.6   3264.6  6.6     99.2   7397.2   105.6
+result.tone2            82    56         2      0.0  359.9   538.3   390.7   0.0     0.0     0.0    1288.8   96.6
+result.combiner2        82    83         2      0.0  1313.3  2640.0  2736.4  1885.9  7091.4  426.7  16093.7  297.3
+result.tone3            82    192        6      0.0  2630.9  5838.2  3688.8  2120.3  2670.1  486.5  17434.8  183.5
+result.combiner3        82    155        6      0.0  2342.4  3708.1  1692.4  3088.1  1024.6  574.5  12430.0  176.5
+configuration.combiner  155   162        2      0.0  792.6   731.9   1241.6  150.9   582.0   0.4    3499.4   135.1
+configuration.tone0     60    60         1      0.0  406.7   251.8   769.6   66.3    130.1   0.0    1624.6   37.2
+configuration.tone1     60    61         2      0.0  446.9   363.1   919.8   68.9    5.0     0.0    1803.6   72.3
+configuration.tone2     60    101        3      0.0  2483.4  443.8   3268.4  85.9    721.7   0.3    7003.5   113.4
+configuration.tone3     60    116        2      0.0  1741.2  637.6   3665.1  123.6   1643.3  0.0    7810.8   451.7
+trace.request           12    24         2      0.0  256.1   56.1    429.0   39.5    412.7   6.1    1199.5   155.7
+trace.answer            33    1          1      0.0  28.0    39.0    225.2   37.1    0.0     0.0    329.5    108.6
+status.shots            17    2          1      0.0  197.7   120.3   948.7   48.5    223.2   0.1    1538.6   101.5
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 
 Feedthroughs
@@ -210,38 +211,38 @@ hierarchy with the parasitics that the sign-off command extracts from each
 level (``make flat-timing``), in the functional mode. Setup is at SS, hold at
 SS and at FF, in ps.
 
-The figures come from ``make flat-timing-eco`` on the levels of runs 28, 29
-and 30 (2026-12-24, commit 2e8e88a), which times each level's final netlist
-with the flow's own extraction (8_eco) and the clocks propagated through the
-built trees. The sign-off command extracts each level again, so its figures
-can differ by a few picoseconds. The record Flat timing gives the whole run.
-Every segment meets setup and hold; the least setup margins are on the far
-column (``sample.tone3`` +63.0 ps, ``result.combiner3`` +83.0 ps) and the
-least hold at FF on ``result.combiner1`` (+4.4 ps).
+The figures come from ``make flat-timing`` on the sign-off exports of runs 31,
+32 and 33 (2026-12-24, commit cf562f0), with the clocks propagated through the
+built trees. The record Flat timing gives the whole run. One segment misses:
+``configuration.tone3`` by 74.8 ps at SS, on one stage of 613.5 ps into
+``u_tone3`` (cause not yet traced). The least setup margins of the others are
+on the far column (``sample.tone3`` +7.8 ps, ``sample.tone2`` +11.4 ps,
+``result.combiner3`` +47.5 ps); ``sample.pins`` misses hold at SS by 1.6 ps,
+and the least hold at FF is +6.5 ps on ``sample.pins``.
 
 ==========================  ================  ================  ================
 segment                     setup SS          hold SS           hold FF
 ==========================  ================  ================  ================
-``sample.pins``             +273.6            +50.0             +28.5
-``sample.station``          +654.6            +42.0             +15.7
-``sample.tone0``            +321.6            +177.3            +47.9
-``sample.tone1``            +317.5            +126.2            +19.7
-``sample.tone2``            +65.9             +271.9            +108.6
-``sample.tone3``            +63.0             +278.0            +113.1
-``result.tone0``            +581.3            +61.6             +40.4
-``result.combiner0``        +525.5            +110.1            +15.5
-``result.tone1``            +483.8            +81.2             +57.1
-``result.combiner1``        +503.7            +88.1             +4.4
-``result.tone2``            +483.7            +47.1             +17.8
-``result.combiner2``        +309.9            +102.1            +11.6
-``result.tone3``            +89.7             +39.1             +15.2
-``result.combiner3``        +83.0             +99.1             +9.6
-``configuration.tone0``     +362.9            +260.9            +136.8
-``configuration.tone1``     +386.1            +252.3            +130.5
-``configuration.tone2``     +231.0            +290.7            +140.2
-``configuration.tone3``     +256.2            +323.1            +158.7
-``configuration.combiner``  +412.6            +124.4            +30.5
-``trace.request``           +374.8            +241.0            +74.2
-``trace.answer``            +320.5            +143.7            +69.5
-``status.shots``            +342.0            +196.6            +110.0
+``sample.pins``             +281.6            -1.6              +6.5
+``sample.station``          +607.6            +41.6             +14.1
+``sample.tone0``            +266.5            +238.5            +88.2
+``sample.tone1``            +231.6            +363.1            +159.4
+``sample.tone2``            +11.4             +359.9            +153.5
+``sample.tone3``            +7.8              +372.3            +158.8
+``result.tone0``            +613.1            +43.8             +25.1
+``result.combiner0``        +486.7            +154.5            +51.2
+``result.tone1``            +514.6            +42.6             +23.1
+``result.combiner1``        +477.2            +118.7            +33.5
+``result.tone2``            +496.1            +29.7             +8.1
+``result.combiner2``        +261.1            +151.2            +49.5
+``result.tone3``            +258.6            +68.3             +46.9
+``result.combiner3``        +47.5             +134.7            +42.3
+``configuration.tone0``     +475.6            +181.0            +56.9
+``configuration.tone1``     +458.2            +181.1            +56.9
+``configuration.tone2``     +345.4            +205.9            +53.4
+``configuration.tone3``     -74.8             +239.4            +72.9
+``configuration.combiner``  +417.7            +124.9            +32.5
+``trace.request``           +343.4            +214.0            +58.4
+``trace.answer``            +300.5            +101.6            +30.3
+``status.shots``            +356.8            +171.4            +80.0
 ==========================  ================  ================  ================

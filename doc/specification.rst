@@ -611,9 +611,12 @@ Every flop's SI takes the previous flop's QN, so each flop inverts the chain,
 and a chain of n flops returns its input n cycles later, inverted when n is
 odd. Each chain ends in a DLLx1 latch that is transparent while ``clk`` is low,
 so the next chain, clocked in another partition or behind another branch of
-the tree, has half a period of hold. A partition's closing latch stands by its
-``scan_out`` pin, so the wire from the chain's last flop lies in the half
-period ahead of the latch and not in the port's budget. The top also closes each run of its own
+the tree, has half a period of hold. A tone's closing latch stands by its ``scan_out``
+pin, so the wire from the chain's last flop lies in the half period ahead of
+the latch and not in the port's budget, and it is clocked from the nearest
+leaf of ``clk``'s own tree, since it needs the clock only in shift mode, where
+every clock gate is open. The combiner's closing latches stand by the chains'
+last flops (record Third round). The top also closes each run of its own
 flops on one clock root with such a latch.
 
 The top's eight chains each carry two tone chains, the first four also a

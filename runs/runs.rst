@@ -48,11 +48,21 @@ run  level     change                        synth   stage  WNS     TNS      hol
 28   tone      rebuild, latch by scan_out    39,460  8_eco  +24.3   0        +11.7  0         0    6,080.2    57.2
 29   combiner  rebuild, latches by flops     12,324  8_eco  -2.1    -2.1     +6.9   0         2    2,200.0    59.4
 30   top       rebuild, M7 pairs, new ECO    5,462   8_eco  +17.9   0        -41.1  0         93   1,048.8    --
+31   tone      make signoff, latch on leaf   39,460  8_eco  +28.7   0        +11.2  0         0    6,069.7    57.1
+32   combiner  make signoff, as run 29       12,324  8_eco  -2.1    -2.1     +6.9   0         2    2,200.0    59.4
+33   top       make signoff, AXI margin      5,462   8_eco  +19.0   0        -3.1   0         0    1,089.3    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Overflow was 0 on every layer wherever it was read. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been
 fixed, and its synthesized count was not kept.
+
+Runs 31 to 33 are one ``make signoff`` from a clean clone of commit 5b1cd0b
+in an empty folder on 2026-12-24 (3 h 37 min end to end), with each level's
+full sign-off run made again from the project's checkout at commit cf562f0,
+where the lock is compared; the record ``fourth_round`` gives the changes,
+causes and stage times. The tone passes sign-off (run 31). The combiner's
+figures equal run 29's, since its inputs did not change.
 
 Runs 28 to 30 are every level rebuilt from an empty build folder on
 2026-12-24 with the flow of commit 2e8e88a, each judged by a full sign-off

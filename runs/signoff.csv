@@ -2,46 +2,46 @@ name,figure,value
 otdr_combiner,bench_bin_cycles,8
 otdr_combiner,bench_marker_latency,36
 otdr_combiner,bench_missed_bins,0
-otdr_combiner,cell_area_um2,2190.72
+otdr_combiner,cell_area_um2,2199.96
 otdr_combiner,core_area_um2,10726.4
 otdr_combiner,die_area_um2,11188.1
 otdr_combiner,excepted_endpoints,0
 otdr_combiner,exceptions,4
-otdr_combiner,hold_slack_ns,-0.003785
+otdr_combiner,hold_slack_ns,0.00688
 otdr_combiner,period_ns,1
-otdr_combiner,power_mw,56.315
-otdr_combiner,setup_slack_ns,0.001856
+otdr_combiner,power_mw,56.3577
+otdr_combiner,setup_slack_ns,-0.002068
 otdr_combiner,synth_cells,12324
 otdr_combiner,timed_endpoints,9996
-otdr_combiner,wire_length_um,133513
+otdr_combiner,wire_length_um,134553
 otdr_tone,bench_bin_cycles,8
 otdr_tone,bench_marker_latency,36
 otdr_tone,bench_missed_bins,0
-otdr_tone,cell_area_um2,6066.77
+otdr_tone,cell_area_um2,6069.65
 otdr_tone,core_area_um2,10625
 otdr_tone,die_area_um2,11079.9
 otdr_tone,excepted_endpoints,0
 otdr_tone,exceptions,4
-otdr_tone,hold_slack_ns,0.011662
+otdr_tone,hold_slack_ns,0.011192
 otdr_tone,period_ns,1
-otdr_tone,power_mw,12.0254
-otdr_tone,setup_slack_ns,0.024278
+otdr_tone,power_mw,12.0073
+otdr_tone,setup_slack_ns,0.028688
 otdr_tone,synth_cells,39460
 otdr_tone,timed_endpoints,24140
-otdr_tone,wire_length_um,142185
+otdr_tone,wire_length_um,142348
 otdr_top,bench_bin_cycles,8
 otdr_top,bench_marker_latency,36
 otdr_top,bench_missed_bins,0
-otdr_top,cell_area_um2,1048.8
+otdr_top,cell_area_um2,1089.32
 otdr_top,core_area_um2,82537.8
 otdr_top,die_area_um2,83858
 otdr_top,excepted_endpoints,49
 otdr_top,exceptions,14
-otdr_top,hold_slack_ns,-0.04107
+otdr_top,hold_slack_ns,-0.00313
 otdr_top,max_delays_ns,1
 otdr_top,period_ns,1
-otdr_top,power_mw,107.482
-otdr_top,setup_slack_ns,0.017899
+otdr_top,power_mw,107.406
+otdr_top,setup_slack_ns,0.019007
 otdr_top,synth_cells,5462
 otdr_top,timed_endpoints,6821
-otdr_top,wire_length_um,193078
+otdr_top,wire_length_um,190351

@@ -68,7 +68,12 @@ covers part of its wire width, anywhere along its length. At the top, the band
 is turned with the instance, so for ``u_tone1`` and ``u_tone3`` (MX) it is
 taken from the instance's north edge. The top's supply vias that land on the
 partitions' M6 pins are not counted. The check also tests that the
-partition's abstract leaves M6 open over the band.
+partition's abstract leaves M6 open over the band. The abstract keeps a pin
+clearance free of obstructions along its edges (0.5 um, read from its M1
+obstruction), where the top reaches the pins from outside the outline; top M6
+shapes that lie only inside that clearance are counted in a note and not held
+to the band (from commit ea86ee0). Run 30's top, which failed the earlier form
+of the check, passes this one: every shape outside a band lay in a clearance.
 
 Results
 -------

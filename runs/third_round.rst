@@ -53,7 +53,8 @@ The move has a cost that sign-off found: the latch keeps the clock net of the
 flop before it. For chain 0 that is a gated net of the ``stream_path[1]``
 correlator, whose driver, a BUFx16f, stands 114 um from the latch, and the
 latch's clock pin reads 115.8 ps of slew at TT. The latch needs the ungated
-clock from a leaf near the pin; that change is not yet made.
+clock from a leaf near the pin; that change was made in the fourth round
+(record Fourth round).
 
 Combiner: closing latches kept by the flops
 -------------------------------------------
@@ -179,5 +180,4 @@ The ECO's retry after DRT-1231 calls ``global_route -end_incremental`` without
 a report file, and the global router then wrote its congestion report into
 the working folder under a file name of one control character. The retry
 should name ``-congestion_report_file`` as the stage's other incremental
-routes do; that is not yet changed, so a rerun of the top's ECO leaves that
-file again.
+routes do. The fourth round gave it one (record Fourth round).
