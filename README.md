@@ -139,7 +139,7 @@ numpy runs the model, and pytest its tests.
 | `make check-floorplan-otdr_tone` (and the other levels) | the floorplan and scan target check on a placed level |
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
-`make test` took 18.4 minutes on a fresh clone with an empty `build/` (15
-cores shared with a sign-off run, 2026-12-23, commit 3fd2bc4). `build/`
+`make test` took 17.2 minutes on a fresh clone with an empty `build/` (15
+cores, nothing else running, 2026-12-24, commit 7656797). `build/`
 holds every result and may be a link to a cache folder. A stage reruns only
 when the content of its inputs changes.
