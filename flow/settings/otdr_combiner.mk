@@ -17,7 +17,9 @@ FLOORPLAN_SOUTH_PINS =
 
 # power grid
 PDN_RESERVED_BAND = 0.3333
-PDN_M5_PITCH = 5.4
+# The rows of the reserved band reach M6 over M5 alone, up to 14.4 um. At a 5.4 um pitch the
+# band dropped 1.47% (limit 1.0%); the same routed combiner with a 4.32 um pitch read 0.73%.
+PDN_M5_PITCH = 4.32
 
 # placement
 PLACE_DENSITY = 0.62
@@ -34,7 +36,8 @@ SCAN_LATCH_AT_PORT = 0
 # clock tree
 CTS_BUFFERS = 4 8 12
 CTS_CLUSTER_SIZE = 20
-CTS_CLUSTER_DIAMETER = 60
+# At 60 um a leaf took flops on both sides of a mean SRAM pair and reached 80 ps of slew.
+CTS_CLUSTER_DIAMETER = 30
 CTS_HOLD_MARGIN = 15
 
 # routing
