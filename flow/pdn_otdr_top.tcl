@@ -54,12 +54,21 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 
 # The top's own M5 and M6 straps stay off the partitions. Over a partition M6 belongs to the
-# partition, except the middle band that carries the top's buses.
+# partition, except the middle band that carries the top's buses. A strap that crosses a
+# partition is cut back to its edges, so the rows of the channels and strips keep their M6
+# and their vias up to M7. Removed whole, they left channel a beside the combiner fed only
+# from its ends, 85 um away, and its rows dropped 31 mV.
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $setting(PARTITIONS)} { lappend partition_boxes [$inst getBBox] }
 }
+proc overlaps {box other} {
+  return [expr {[$box xMin] < [$other xMax] && [$box xMax] > [$other xMin] &&
+                [$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]}]
+}
 set removed 0
+set pieces 0
+set shortest [expr {1 * $unit}]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -71,18 +80,43 @@ foreach net {VDD VSS} {
         set layer [[$box getTechLayer] getName]
       }
       if {$layer ni {M5 M6}} continue
+      set crossed {}
       foreach partition $partition_boxes {
-        if {[$box xMin] < [$partition xMax] && [$box xMax] > [$partition xMin] &&
-            [$box yMin] < [$partition yMax] && [$box yMax] > [$partition yMin]} {
-          odb::dbSBox_destroy $box
-          incr removed
-          break
+        if {[overlaps $box $partition]} { lappend crossed $partition }
+      }
+      if {![llength $crossed]} continue
+      if {![$box isVia]} {
+        set horizontal [expr {[$box getDX] > [$box getDY]}]
+        set low [expr {$horizontal ? [$box xMin] : [$box yMin]}]
+        set high [expr {$horizontal ? [$box xMax] : [$box yMax]}]
+        set cuts [lsort -integer -index 0 [lmap partition $crossed {
+          expr {$horizontal ? [list [$partition xMin] [$partition xMax]] : [list [$partition yMin] [$partition yMax]]}
+        }]]
+        set kept {}
+        foreach cut $cuts {
+          lassign $cut cut_low cut_high
+          if {$cut_low - $low >= $shortest} { lappend kept [list $low $cut_low] }
+          set low [expr {max($low, $cut_high)}]
+        }
+        if {$high - $low >= $shortest} { lappend kept [list $low $high] }
+        set tech_layer [$box getTechLayer]
+        set type [$box getWireShapeType]
+        foreach span $kept {
+          lassign $span piece_low piece_high
+          if {$horizontal} {
+            odb::dbSBox_create $swire $tech_layer $piece_low [$box yMin] $piece_high [$box yMax] $type
+          } else {
+            odb::dbSBox_create $swire $tech_layer [$box xMin] $piece_low [$box xMax] $piece_high $type
+          }
+          incr pieces
         }
       }
+      odb::dbSBox_destroy $box
+      incr removed
     }
   }
 }
-puts "$removed M5 and M6 strap shapes removed over the partitions"
+puts "$removed M5 and M6 shapes over the partitions removed, $pieces strap pieces kept outside them"
 
 # Pieces left inside the area south of the combiner, which has no rows, connect to nothing.
 set combiner [[$block findInst u_combiner] getBBox]

@@ -37,6 +37,33 @@ if {$view eq "abstract"} {
   odb::dbObstruction_create $block $m6 $x_low $y_low $x_high $band_low
   odb::dbObstruction_create $block $m6 $x_low $band_high $x_high $y_high
 
+  # supply pins in pieces
+  # The top's drop analysis feeds a hardened block through the centre of each of its pin
+  # shapes. With one shape a strap, the combiner's whole current entered the two M7 straps
+  # over its centre line. Each M6 strap is listed as abutting pieces one top M7 pitch long,
+  # which covers the same metal and spreads the current along the strap as the rows draw it.
+  set piece [expr {round(10.8 * $unit)}]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        set new [odb::dbBPin_create $bterm]
+        for {set x $x0} {$x < $x1} {set x $end} {
+          set end [expr {min($x + $piece, $x1)}]
+          if {$x1 - $end < $piece / 2} { set end $x1 }
+          odb::dbBox_create $new $layer $x $y0 $end $y1
+        }
+        $new setPlacementStatus FIRM
+      }
+    }
+  }
+
   write_abstract_lef $views/$design.lef
   puts [format "abstract %s: %.3f x %.3f um, M6 band %.3f to %.3f um" $design \
     [expr {[$die dx] / double($unit)}] [expr {[$die dy] / double($unit)}] \
@@ -61,6 +88,19 @@ read_spef $build/8_eco.spef
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+
+# input slew limit
+# The model's setup and hold checks are scalars taken at an ideal edge, and its inputs carry
+# no slew limit, so the top took a 1.26 ns edge at a far tone's configuration pin as legal and
+# flat timing missed by 75 ps inside the tone. Every input gets the 320 ps signal slew limit,
+# which the top's repair and sign-off then hold.
+set file [open $views/${design}_$view.lib]
+set text [read $file]
+close $file
+set limited [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 320;"]
+set file [open $views/${design}_$view.lib w]
+puts -nonewline $file $limited
+close $file
 
 # mean register clock latency, which the top's tree allows for at the clock pin
 set latency [open $views/${design}_$view.latency w]
