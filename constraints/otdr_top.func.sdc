@@ -67,8 +67,9 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # leaves a partition from its lockup latch on the falling edge, and the half
 # period that is left cannot hold the partition's own tree and the crossing.
 # A partition's scan_out reaches only the next partition's scan_in or a
-# scan_out port.
-set_false_path -setup -to [get_pins {u_tone*/scan_in[*] u_combiner/scan_in[*]}]
+# scan_out port. The pins are named as a point the path passes, since in
+# flat timing they are hierarchical and no endpoint.
+set_false_path -setup -through [get_pins {u_tone*/scan_in[*] u_combiner/scan_in[*]}]
 
 # The lockup latches that close the runs of the top's own flops feed only the
 # scan input of the next run, so setup from them is false here too. Scan

@@ -66,7 +66,8 @@ flat-timing-placed:
 	$(FLAT_MAKE) -j$(FLAT_JOBS) flat-sessions FLAT_INPUT=build/flat/placed FLAT_OUTPUT=build/flat/placed/timing FLAT_CLOCKS=ideal
 	tclsh scripts/flat_summary.tcl build/flat/placed/timing $(FLAT_PLACED_SUMMARY)
 
-# The flat timing must refuse a combiner SPEF that stops after its first thousand nets.
+# The flat timing must refuse a combiner SPEF that stops after its first thousand nets, and
+# constraints whose exception names hierarchical pins as endpoints.
 flat-timing-refuses:
 	rm -rf build/flat/refuses
 	for level in $(FLAT_LEVELS); do \
@@ -87,6 +88,14 @@ flat-timing-refuses:
 	  echo "flat timing passed with most of the combiner's parasitics missing"; exit 1; \
 	fi
 	grep "loaded drivers lack parasitics" build/flat/refuses/func_SS.log
+	sed 's/-setup -through \[get_pins {u_tone\*\/scan_in/-setup -to [get_pins {u_tone*\/scan_in/' \
+	  constraints/otdr_top.func.sdc > build/flat/refuses/endpoint.sdc
+	grep -q -- '-setup -to \[get_pins {u_tone\*/scan_in' build/flat/refuses/endpoint.sdc
+	if MODE=func CORNER=SS FLAT_INPUT=$(FLAT_INPUT) FLAT_OUTPUT=build/flat/refuses/endpoint \
+	  FLAT_SDC=build/flat/refuses/endpoint.sdc $(FLAT_STA) scripts/flat_timing.tcl > build/flat/refuses/endpoint.log 2>&1; then \
+	  echo "flat timing passed with an exception on hierarchical endpoints that it drops"; exit 1; \
+	fi
+	grep "was dropped in the flat design" build/flat/refuses/endpoint.log
 
 # The bus check must refuse a copy of the top in which a partition output drives a partition input.
 bus-layers-refuses:

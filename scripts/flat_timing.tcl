@@ -151,7 +151,19 @@ if {[llength $unannotated]} {
 # ideal, and the mean arrival that the port delays refer to is then zero.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
-source [existing constraints/otdr_top.$mode.sdc]
+# An exception that names a point which is no start or end of the flat design is dropped by
+# OpenSTA with a warning alone, and its paths are then timed; that fails here.
+set constraints constraints/otdr_top.$mode.sdc
+if {[info exists ::env(FLAT_SDC)]} { set constraints $::env(FLAT_SDC) }
+log_begin $output/constraints.log
+source [existing $constraints]
+log_end
+set file [open $output/constraints.log]
+set constraint_log [read $file]
+close $file
+if {[regexp {Warning[^\n]*is not a valid (start|end)point[^\n]*} $constraint_log dropped]} {
+  error "an exception of $constraints was dropped in the flat design: $dropped"
+}
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # The SRAMs have a typical view only, so their delays carry 10% in place of the 5% above.
