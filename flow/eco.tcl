@@ -295,7 +295,16 @@ foreach latch [get_cells -quiet scan_lockup_*] {
 }
 flush $report
 
-repair_design -slew_margin $setting(ROUTE_SLEW_MARGIN) -cap_margin $setting(ROUTE_SLEW_MARGIN)
+set slew_margin $setting(ROUTE_SLEW_MARGIN)
+if {[info exists setting(ECO_SLEW_MARGIN)]} { set slew_margin $setting(ECO_SLEW_MARGIN) }
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# At the top the new buffers go off the partitions first (top.tcl), and a second repair then
+# sizes the drivers that are left with the longer wire.
+if {[info exists setting(PARTITIONS)]} {
+  puts $report "repair: [move_off_partitions $placed] new cells moved off the partitions"
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  puts $report "repair: [move_off_partitions $placed] new cells moved off the partitions"
+}
 # The resizer stopped with a segmentation fault on the combiner while it repaired the path from
 # a chain's lockup latch to scan_out, so setup from the latches is left out for the rest of the
 # session, and this stage's reports leave those paths to sign-off.
@@ -303,6 +312,11 @@ set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} { set_false_path -setup -from $lockups }
 repair_timing -setup -setup_margin $setting(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $setting(ECO_HOLD_MARGIN) -allow_setup_violations
+if {[info exists setting(PARTITIONS)]} {
+  puts $report "repair: [move_off_partitions $placed] new cells moved off the partitions"
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  puts $report "repair: [move_off_partitions $placed] new cells moved off the partitions"
+}
 set locked {}
 dict for {inst master} $placed {
   if {[[$inst getMaster] getName] eq $master} { lappend locked $inst }

@@ -38,6 +38,8 @@ set vt [vt_tag [lindex $setting(SYNTH_VT) 0]]
 # Extracted wires load the nets more than global-route estimates: one net of 92 loads came out
 # at 390 ps of slew against the 320 ps limit. The repair keeps a margin for that.
 repair_design -slew_margin $setting(ROUTE_SLEW_MARGIN) -cap_margin $setting(ROUTE_SLEW_MARGIN)
+# At the top a buffer left in the middle of a partition lay beyond the legalizer's reach.
+if {[info exists setting(PARTITIONS)]} { move_off_partitions {} }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_route_congestion_repair.rpt
@@ -45,6 +47,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $setting(CTS_HOLD_MARGIN) \
   -allow_setup_violations
+if {[info exists setting(PARTITIONS)]} { move_off_partitions {} }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_route_congestion_timing.rpt

@@ -88,3 +88,92 @@ proc check_top_constraints {mode} {
   }
   if {$failed} { error "mode $mode: check_setup found unconstrained or unclocked logic" }
 }
+
+# new cells over a partition
+# The resizer drops a buffer on the straight line of its net, which often crosses a partition,
+# and the legalizer then moved such buffers to the nearest rows: a BUFx2 ended beside its
+# driver, 125 um from its load, at 443 ps of slew. Each new cell that lies over a partition
+# is put just outside one of the partition's edges instead, at the point that splits the run
+# from its driver to the centre of its loads most evenly. Put beside its loads, a buffer left
+# a partition's scan_out 214 um of wire.
+proc move_off_partitions {placed} {
+  global setting
+  set block [ord::get_db_block]
+  set clearance [expr {round(($setting(FLOORPLAN_PARTITION_HALO) + 0.3) * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend partitions [$inst getBBox] }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach partition $partitions {
+      if {$x <= [$partition xMin] || $x >= [$partition xMax] ||
+          $y <= [$partition yMin] || $y >= [$partition yMax]} continue
+      set load_x 0
+      set load_y 0
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getInst] eq $inst} continue
+          lassign [$load getAvgXY] - load_pin_x load_pin_y
+          incr load_x $load_pin_x
+          incr load_y $load_pin_y
+          incr loads
+        }
+      }
+      if {$loads} {
+        set load_x [expr {$load_x / $loads}]
+        set load_y [expr {$load_y / $loads}]
+      } else {
+        set load_x $x
+        set load_y $y
+      }
+      set driver_x $load_x
+      set driver_y $load_y
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal]} { lassign [$source getAvgXY] - driver_x driver_y }
+        }
+        foreach port [[$iterm getNet] getBTerms] {
+          set port_box [$port getBBox]
+          set driver_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+          set driver_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+        }
+        break
+      }
+      set along_x [expr {min(max($load_x, [$partition xMin]), [$partition xMax])}]
+      set along_y [expr {min(max($load_y, [$partition yMin]), [$partition yMax])}]
+      set best ""
+      set best_distance 0
+      foreach candidate [list \
+          [list [expr {[$partition xMin] - $clearance}] $along_y] \
+          [list [expr {[$partition xMax] + $clearance}] $along_y] \
+          [list $along_x [expr {[$partition yMin] - $clearance}]] \
+          [list $along_x [expr {[$partition yMax] + $clearance}]]] {
+        lassign $candidate candidate_x candidate_y
+        if {$candidate_x < [$core xMin] || $candidate_x > [$core xMax] ||
+            $candidate_y < [$core yMin] || $candidate_y > [$core yMax]} continue
+        set to_load [expr {abs($candidate_x - $load_x) + abs($candidate_y - $load_y)}]
+        set from_driver [expr {abs($candidate_x - $driver_x) + abs($candidate_y - $driver_y)}]
+        set distance [expr {max($to_load, $from_driver) + 0.001 * min($to_load, $from_driver)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} break
+      lassign $best new_x new_y
+      $inst setLocation [expr {$new_x - [$box getDX] / 2}] [expr {$new_y - [$box getDY] / 2}]
+      incr moved
+      break
+    }
+  }
+  return $moved
+}

@@ -21,8 +21,11 @@ FLOORPLAN_SOUTH_PINS = clk rst_n test_mode scan_en scan_in[*] scan_out[*]
 # power grid
 PDN_M7_WIDTH = 0.544
 PDN_M7_PITCH = 10.8
-PDN_MESH_WIDTH = 1.6
-PDN_MESH_PITCH = 10.0
+# The M8 and M9 mesh spreads the combiner's 80 mA from the bumps. At 1.6 um every 10 um a
+# rail, the top read 2.4% and 4.3% of drop at the combiner's pins with its tones drawing too;
+# 1.44 um every 5 um read 1.4% and 2.9%, with 1.06 um between the rails (M8.S.8, M9.S.8).
+PDN_MESH_WIDTH = 1.44
+PDN_MESH_PITCH = 5.0
 PDN_BUMP_PITCH = 50.0
 PDN_BUMP_SIZE = 16.0
 
@@ -41,9 +44,12 @@ SCAN_PARTITION_CHAINS = u_combiner 0 0 u_tone0 0 0 u_tone1 0 0 u_combiner 1 1 u_
 # clock tree
 CTS_BUFFERS = 4 8 12
 CTS_CLUSTER_SIZE = 20
-CTS_CLUSTER_DIAMETER = 60
+# At 60 um one leaf of the north strip spread its 21 sinks over 111 um (97.9 ps at TT); at
+# 30 um the widest leaf spans 90 um of a channel and the worst clock pin reads 57.3 ps.
+CTS_CLUSTER_DIAMETER = 30
 CTS_HOLD_MARGIN = 15
-CTS_AXI_HOLD_EXTRA = 60
+# At 60 ps one AXI write data input missed hold by 0.8 ps at FF after routing.
+CTS_AXI_HOLD_EXTRA = 70
 CTS_BRANCH_TOLERANCE = 10
 
 # routing
@@ -56,7 +62,11 @@ ROUTE_SLEW_MARGIN = 20
 
 # routed repair
 ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 10
+# The repair's estimate of a net that crosses a tone fell short of its routed wire: with 20%
+# a BUFx2 left on a 95 um crossing reached 365 ps at SS.
+ECO_SLEW_MARGIN = 40
+# At 10 ps the rerouted nets left one sample input 3.1 ps short of hold at FF.
+ECO_HOLD_MARGIN = 20
 ECO_ROUNDS = 8
 ECO_SWAP_GUARD = 30
 ECO_CLOCK_SLEW = 60
