@@ -144,40 +144,39 @@ tones shares its trunk, so its repeaters are counted in both rows. The bits
 are the nets at the segment's partition pins, or at its start registers for
 ``sample.pins`` and ``sample.station``.
 
-The counts and wire lengths (um) below are those of the routed top of run 33
+The counts and wire lengths (um) below are those of the routed top of run 35
 (``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
-flat-timing``, 2026-12-24, commit cf562f0), after the clock tree, routing and
-the ECO. The sample buses carry the most (``sample.tone1`` 323 repeaters,
-depth 12); which stage added each repeater, and which are hold buffers, was
-not counted for this run. The longest net of
-``configuration.tone3`` is 451.7 um, against 156.9 um in run 30 (record Flat
-timing).
+flat-timing``, 2026-12-24), after the clock tree, routing and the ECO. Which
+stage added each repeater, and which are hold buffers, was not counted for
+this run. The far column's sample and result buses have nets of 386 to
+416 um, where the routed ECO moved repeaters off ``u_tone0`` and ``u_tone1``
+to their edges (record Fifth round).
 
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
-sample.pins             41    195        6      0.0  646.2   330.9   475.1   1.3     0.1     0.0    1453.6   142.6
-sample.station          40    99         4      0.0  3827.6  294.3   296.6   4.2     0.0     0.0    4422.8   157.0
-sample.tone0            41    250        9      0.0  2639.4  2598.1  1563.1  1284.9  2582.9  236.0  10904.5  413.4
-sample.tone1            41    323        12     0.0  2894.3  3092.5  1464.2  1228.8  2398.2  236.5  11314.5  413.4
-sample.tone2            41    254        9      0.0  2717.4  2659.1  1584.1  1329.9  2764.8  304.5  11359.8  413.4
-sample.tone3            41    254        9      0.0  2717.4  2659.1  1584.1  1329.9  2764.8  304.5  11359.8  413.4
-result.tone0            82    25         1      0.0  193.2   699.6   223.8   1.1     0.0     0.0    1117.7   54.9
-result.combiner0        82    83         2      0.0  411.8   3051.1  225.8   50.5    1.2     0.0    3740.4   69.4
-result.tone1            82    2          1      0.0  75.8    2419.6  284.2   24.7    0.0     0.0    2804.4   91.6
-result.combiner1        82    85         2      0.0  425.7   3204.3  396.6   3264.6  6.6     99.2   7397.2   105.6
-result.tone2            82    56         2      0.0  359.9   538.3   390.7   0.0     0.0     0.0    1288.8   96.6
-result.combiner2        82    83         2      0.0  1313.3  2640.0  2736.4  1885.9  7091.4  426.7  16093.7  297.3
-result.tone3            82    192        6      0.0  2630.9  5838.2  3688.8  2120.3  2670.1  486.5  17434.8  183.5
-result.combiner3        82    155        6      0.0  2342.4  3708.1  1692.4  3088.1  1024.6  574.5  12430.0  176.5
-configuration.combiner  155   162        2      0.0  792.6   731.9   1241.6  150.9   582.0   0.4    3499.4   135.1
-configuration.tone0     60    60         1      0.0  406.7   251.8   769.6   66.3    130.1   0.0    1624.6   37.2
-configuration.tone1     60    61         2      0.0  446.9   363.1   919.8   68.9    5.0     0.0    1803.6   72.3
-configuration.tone2     60    101        3      0.0  2483.4  443.8   3268.4  85.9    721.7   0.3    7003.5   113.4
-configuration.tone3     60    116        2      0.0  1741.2  637.6   3665.1  123.6   1643.3  0.0    7810.8   451.7
-trace.request           12    24         2      0.0  256.1   56.1    429.0   39.5    412.7   6.1    1199.5   155.7
-trace.answer            33    1          1      0.0  28.0    39.0    225.2   37.1    0.0     0.0    329.5    108.6
-status.shots            17    2          1      0.0  197.7   120.3   948.7   48.5    223.2   0.1    1538.6   101.5
+sample.pins             41    234        7      0.0  903.7   343.3   376.7   0.5     0.0     0.0    1624.2   171.0
+sample.station          40    141        4      0.0  3691.8  324.1   703.6   11.2    0.0     0.0    4730.7   163.7
+sample.tone0            41    56         4      0.0  1362.4  1923.5  290.9   182.9   0.6     0.0    3760.3   136.3
+sample.tone1            41    55         4      0.0  1315.8  1912.6  291.7   175.3   0.4     0.0    3695.9   136.3
+sample.tone2            41    161        8      0.0  2970.3  3567.5  2011.7  962.2   1672.2  247.4  11431.3  403.3
+sample.tone3            41    161        8      0.0  2970.3  3567.5  2011.7  962.2   1672.2  247.4  11431.3  403.3
+result.tone0            82    0          0      0.0  288.3   409.6   156.5   0.3     0.0     0.0    854.7    47.3
+result.combiner0        82    82         1      0.0  378.6   3397.6  170.1   4.4     0.2     0.0    3950.9   65.5
+result.tone1            82    2          1      0.0  98.8    2318.6  244.7   179.6   0.0     0.0    2841.7   100.8
+result.combiner1        82    163        3      0.0  549.8   3910.2  476.3   2554.8  0.5     0.0    7491.5   102.7
+result.tone2            82    10         1      0.0  257.3   318.7   260.3   21.1    158.7   0.0    1016.0   116.6
+result.combiner2        82    276        5      0.0  2211.7  3092.6  3315.3  1825.5  5948.5  737.8  17131.2  182.0
+result.tone3            82    99         6      0.0  1578.5  3743.5  2181.0  1662.9  2276.6  243.7  11686.3  386.7
+result.combiner3        82    281        7      0.0  2461.0  6516.5  2309.3  5312.8  2864.3  601.7  20065.6  389.6
+configuration.combiner  155   163        4      0.0  988.1   668.4   1348.6  179.4   314.9   0.0    3499.4   125.1
+configuration.tone0     60    60         1      0.0  342.7   271.9   895.2   70.3    59.3    0.0    1639.4   55.6
+configuration.tone1     60    61         2      0.0  460.9   312.9   840.0   86.9    28.5    0.0    1729.2   60.6
+configuration.tone2     60    121        4      0.0  2380.6  480.5   3122.9  92.4    886.5   0.2    6963.1   148.7
+configuration.tone3     60    130        4      0.0  2464.4  799.6   3543.4  230.9   1259.1  0.0    8297.4   416.4
+trace.request           12    26         3      0.0  236.4   55.1    593.2   25.0    307.4   0.0    1217.0   110.9
+trace.answer            33    1          1      0.0  36.7    28.4    255.6   30.1    0.0     0.0    350.9    74.8
+status.shots            17    9          1      0.0  297.0   93.4    627.8   59.2    425.9   0.0    1503.3   97.7
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 
 Feedthroughs
@@ -212,37 +211,37 @@ level (``make flat-timing``), in the functional mode. Setup is at SS, hold at
 SS and at FF, in ps.
 
 The figures come from ``make flat-timing`` on the sign-off exports of runs 31,
-32 and 33 (2026-12-24, commit cf562f0), with the clocks propagated through the
-built trees. The record Flat timing gives the whole run. One segment misses:
-``configuration.tone3`` by 74.8 ps at SS, on one stage of 613.5 ps into
-``u_tone3`` (cause not yet traced). The least setup margins of the others are
-on the far column (``sample.tone3`` +7.8 ps, ``sample.tone2`` +11.4 ps,
-``result.combiner3`` +47.5 ps); ``sample.pins`` misses hold at SS by 1.6 ps,
-and the least hold at FF is +6.5 ps on ``sample.pins``.
+34 and 35 (2026-12-24), with the clocks propagated through the built trees.
+The record Flat timing gives the whole run. Four far-column segments miss
+setup at SS: ``configuration.tone3`` by 59.1 ps, ``sample.tone2`` by 51.8 ps,
+``sample.tone3`` by 44.3 ps and ``result.combiner3`` by 35.3 ps, each on the
+long nets that the routed ECO's moved repeaters leave (record Fifth round).
+``result.tone2`` misses hold at FF by 6.0 ps. The scan hops between the
+partitions are no longer timed for setup in the functional mode.
 
 ==========================  ================  ================  ================
 segment                     setup SS          hold SS           hold FF
 ==========================  ================  ================  ================
-``sample.pins``             +281.6            -1.6              +6.5
-``sample.station``          +607.6            +41.6             +14.1
-``sample.tone0``            +266.5            +238.5            +88.2
-``sample.tone1``            +231.6            +363.1            +159.4
-``sample.tone2``            +11.4             +359.9            +153.5
-``sample.tone3``            +7.8              +372.3            +158.8
-``result.tone0``            +613.1            +43.8             +25.1
-``result.combiner0``        +486.7            +154.5            +51.2
-``result.tone1``            +514.6            +42.6             +23.1
-``result.combiner1``        +477.2            +118.7            +33.5
-``result.tone2``            +496.1            +29.7             +8.1
-``result.combiner2``        +261.1            +151.2            +49.5
-``result.tone3``            +258.6            +68.3             +46.9
-``result.combiner3``        +47.5             +134.7            +42.3
-``configuration.tone0``     +475.6            +181.0            +56.9
-``configuration.tone1``     +458.2            +181.1            +56.9
-``configuration.tone2``     +345.4            +205.9            +53.4
-``configuration.tone3``     -74.8             +239.4            +72.9
-``configuration.combiner``  +417.7            +124.9            +32.5
-``trace.request``           +343.4            +214.0            +58.4
-``trace.answer``            +300.5            +101.6            +30.3
-``status.shots``            +356.8            +171.4            +80.0
+``sample.pins``             +238.2            +59.9             +43.3
+``sample.station``          +649.7            +50.8             +20.9
+``sample.tone0``            +391.3            +170.9            +47.4
+``sample.tone1``            +390.6            +163.4            +40.5
+``sample.tone2``            -51.8             +288.5            +111.5
+``sample.tone3``            -44.3             +283.5            +106.5
+``result.tone0``            +610.9            +41.0             +27.1
+``result.combiner0``        +518.0            +150.6            +40.3
+``result.tone1``            +511.6            +50.4             +33.7
+``result.combiner1``        +486.9            +124.1            +21.8
+``result.tone2``            +549.5            +9.1              -6.0
+``result.combiner2``        +337.4            +170.1            +44.7
+``result.tone3``            +7.3              +23.5             +5.2
+``result.combiner3``        -35.3             +175.4            +48.3
+``configuration.tone0``     +482.8            +151.7            +44.3
+``configuration.tone1``     +520.9            +141.5            +35.2
+``configuration.tone2``     +359.6            +200.9            +62.2
+``configuration.tone3``     -59.1             +221.8            +71.7
+``configuration.combiner``  +414.5            +113.2            +9.5
+``trace.request``           +471.9            +187.8            +39.7
+``trace.answer``            +392.6            +125.8            +64.6
+``status.shots``            +321.3            +211.6            +109.2
 ==========================  ================  ================  ================

@@ -532,20 +532,38 @@ Power
 -----
 
 Each partition has M1 and M2 rails, M5 straps and M6 straps that are its power
-pins. The top drops M7 straps onto the partitions' M6 pins and the strips'
-grids, and carries an M8 and M9 mesh fed from a bump array on M9, with VDD and
-VSS bumps alternating and each rail on a 50 um grid. The M7 straps run in VSS
-and VDD pairs every 10.8 um, and one pair straddles the combiner's centre,
-because the drop analysis takes a partition's whole current at its centre. The 3% static drop is
-shared as 2.0% at the top and 1.0% in each partition. SRAM power is taken as
-5 mW per fakeram_256x128 and 2 mW per fakeram7_256x32.
+pins. The M5 straps are 0.312 um wide, every 5.4 um in the tone and every
+4.32 um in the combiner, where they alone carry the supply of the reserved
+band's rows and of the SRAMs' middle third to the M6 straps above and below
+the band. The top drops M7 straps onto the partitions' M6 pins and the strips'
+grids, and carries an M8 and M9 mesh of 1.44 um straps every 5 um for each
+rail, fed from a bump array on M9, with VDD and VSS bumps alternating and each
+rail on a 50 um grid. The top's own M5 and M6 straps stop at the partitions'
+edges, so that the rows of the strips and channels reach M7 through their own
+M6. The M7 straps run in VSS and VDD pairs every 10.8 um, and one pair
+straddles the combiner's centre.
+
+The drop analysis at the top feeds a hardened partition through the centre of
+each of its pin shapes. A partition's abstract therefore lists each M6 supply
+strap as abutting pieces 10.8 um long, one top M7 pitch, so that its current
+enters the top's grid along the strap as its rows draw it. The metal is the
+same. With one shape a strap, the combiner's 80 mA entered the top's grid at
+its centre line alone.
+
+The 3% static drop is shared as 2.0% at the top and 1.0% in each partition.
+SRAM power is taken as 5 mW per fakeram_256x128 and 2 mW per fakeram7_256x32.
+The sign-off limits add these figures to the 2.8 mW that the kit's model of
+each SRAM gives at the workload's activity, so the drop is checked with
+50.6 mW of SRAM power in the combiner, where the specification assumes 28 mW.
 
 Clock tree
 ----------
 
 Each partition builds its own tree for ``clk`` after placement, from BUFx12 at
 the root and BUFx4 to BUFx12 below it, with sinks clustered 20 at a time within
-60 um. Buffers are spaced for M5's resistance, since clock wires run on M4 to
+60 um in the tone and 30 um in the combiner, whose leaves would otherwise span
+a pair of SRAMs. The top clusters its regions' sinks within 30 um too, since
+its strips and channels are long and narrow. Buffers are spaced for M5's resistance, since clock wires run on M4 to
 M6 in the partitions and up to M7 at the top. The SRAMs' clock pins are held
 off the tree while it is built and then joined to its nearest leaf, so that
 the SRAMs are clocked with the registers around them rather than on an early
@@ -590,9 +608,16 @@ alone.
 
 The routed ECO reads the extracted wires. A clock net whose worst load slew
 at SS is over 60 ps gets copies of its driver on the same input net. Each
-SRAM clock pin on it (25 fF) moves to a copy of its own, and a net without one
-is cut in two along its longer side, where the loads form two groups, and the
-far group moves to one copy.
+SRAM clock pin on it (25 fF) moves to a copy of its own, and in the tone and
+the top a net without one takes the next buffer size up. At the top, each new
+cell that the repair drops over a partition is moved just outside one of the
+partition's edges, at the point that splits the run from its driver to its
+loads most evenly, before it is legalized.
+
+Each input of a partition's timing view carries the 320 ps slew limit, since
+the view's setup and hold checks are scalars taken at an ideal edge and the
+top must not hand a partition a slower edge than the partition's own
+checks assume.
 
 Test
 ----

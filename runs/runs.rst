@@ -51,11 +51,20 @@ run  level     change                        synth   stage  WNS     TNS      hol
 31   tone      make signoff, latch on leaf   39,460  8_eco  +28.7   0        +11.2  0         0    6,069.7    57.1
 32   combiner  make signoff, as run 29       12,324  8_eco  -2.1    -2.1     +6.9   0         2    2,200.0    59.4
 33   top       make signoff, AXI margin      5,462   8_eco  +19.0   0        -3.1   0         0    1,089.3    --
+34   combiner  M5 4.32 um, leaves 30 um      12,324  8_eco  -11.6   -35.8    -16.9  0         1    2,204.0    59.5
+35   top       supply, moves, views slew     5,462   8_eco  -18.1   -361.8   -0.2   0         0    1,182.8    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Overflow was 0 on every layer wherever it was read. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been
 fixed, and its synthesized count was not kept.
+
+Run 34 is the combiner built again from its power grid on, and run 35 the
+top built again from its floorplan on, on the new views of both partitions,
+each judged by a full sign-off run with the lock compared (2026-12-24, in the
+working build); the record ``fifth_round`` gives the changes, the causes and
+the trials. The supply drop and the clock slew pass at both levels; the top's
+setup and signal slew are worse than in run 33, for the cause given there.
 
 Runs 31 to 33 are one ``make signoff`` from a clean clone of commit 5b1cd0b
 in an empty folder on 2026-12-24 (3 h 37 min end to end), with each level's

@@ -2,18 +2,18 @@ name,figure,value
 otdr_combiner,bench_bin_cycles,8
 otdr_combiner,bench_marker_latency,36
 otdr_combiner,bench_missed_bins,0
-otdr_combiner,cell_area_um2,2199.96
+otdr_combiner,cell_area_um2,2204.03
 otdr_combiner,core_area_um2,10726.4
 otdr_combiner,die_area_um2,11188.1
 otdr_combiner,excepted_endpoints,0
 otdr_combiner,exceptions,4
-otdr_combiner,hold_slack_ns,0.00688
+otdr_combiner,hold_slack_ns,-0.016945
 otdr_combiner,period_ns,1
-otdr_combiner,power_mw,56.3577
-otdr_combiner,setup_slack_ns,-0.002068
+otdr_combiner,power_mw,56.3789
+otdr_combiner,setup_slack_ns,-0.011555
 otdr_combiner,synth_cells,12324
 otdr_combiner,timed_endpoints,9996
-otdr_combiner,wire_length_um,134553
+otdr_combiner,wire_length_um,137121
 otdr_tone,bench_bin_cycles,8
 otdr_tone,bench_marker_latency,36
 otdr_tone,bench_missed_bins,0
@@ -32,16 +32,16 @@ otdr_tone,wire_length_um,142348
 otdr_top,bench_bin_cycles,8
 otdr_top,bench_marker_latency,36
 otdr_top,bench_missed_bins,0
-otdr_top,cell_area_um2,1089.32
+otdr_top,cell_area_um2,1182.85
 otdr_top,core_area_um2,82537.8
 otdr_top,die_area_um2,83858
 otdr_top,excepted_endpoints,49
 otdr_top,exceptions,14
-otdr_top,hold_slack_ns,-0.00313
+otdr_top,hold_slack_ns,-0.000228
 otdr_top,max_delays_ns,1
 otdr_top,period_ns,1
-otdr_top,power_mw,107.406
-otdr_top,setup_slack_ns,0.019007
+otdr_top,power_mw,107.528
+otdr_top,setup_slack_ns,-0.018112
 otdr_top,synth_cells,5462
 otdr_top,timed_endpoints,6821
-otdr_top,wire_length_um,190351
+otdr_top,wire_length_um,196183
