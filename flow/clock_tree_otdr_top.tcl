@@ -112,7 +112,13 @@ add_buffer clkbuf_hub 12 $pin_net $hub_net $hub_x $hub_y
 # gate, so that paths between regions share the balancing delay of their clock.
 set branches [dict create]
 set registers_net [clock_net clk_registers]
-dict set branches registers [add_buffer clkbuf_registers 12 $hub_net $registers_net $hub_x $hub_y]
+# The hub's branches drive 80 to 150 um of wire each. With BUFx12 drivers the routed branches
+# of the registers and of the far tones reached 110 to 160 ps of slew at SS (limit 60), and the
+# ECO's upsizing to BUFx16f then moved the partitions' clock arrivals after the hold repair had
+# balanced against them: hold at FF went from +13.6 to -22.0 ps (run 38). The drivers are
+# BUFx16f from the start, so the balance below already measures them.
+set trunk_size 16f
+dict set branches registers [add_buffer clkbuf_registers $trunk_size $hub_net $registers_net $hub_x $hub_y]
 set axi_net [[$select findITerm Y] getNet]
 set axi_loads [loads_of $axi_net]
 lassign [[$select findITerm Y] getAvgXY] - select_x select_y
@@ -156,7 +162,7 @@ foreach iterm $divider_pins { $iterm connect $divider_net }
 lassign [[$divider findITerm CLK] getAvgXY] - divider_x divider_y
 set divider_trunk [clock_net clk_divider_trunk]
 add_buffer clkbuf_divider_pin 12 $divider_trunk $divider_net $divider_x $divider_y
-dict set branches divider [add_buffer clkbuf_divider 12 $hub_net $divider_trunk $hub_x $hub_y]
+dict set branches divider [add_buffer clkbuf_divider $trunk_size $hub_net $divider_trunk $hub_x $hub_y]
 
 # Each partition's branch ends in a buffer just outside the partition's clock pin.
 dict for {name iterm} $partition_pins {
@@ -175,7 +181,7 @@ dict for {name iterm} $partition_pins {
   $iterm connect $end_net
   set trunk [clock_net clk_$name]
   add_buffer clkbuf_${name}_pin 12 $trunk $end_net $px $py
-  dict set branches $name [add_buffer clkbuf_$name 12 $hub_net $trunk $hub_x $hub_y]
+  dict set branches $name [add_buffer clkbuf_$name $trunk_size $hub_net $trunk $hub_x $hub_y]
 }
 repair_clock_nets
 
