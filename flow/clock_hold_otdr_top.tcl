@@ -26,7 +26,7 @@ set_clock_uncertainty -hold [expr {8 + $setting(CTS_AXI_HOLD_EXTRA)}] \
 
 # The fast session sees no setup at SS, so the slow one mends setup before its own hold.
 if {$corner eq "SS"} { repair_timing -setup -setup_margin 0 -skip_buffer_removal }
-repair_timing -hold -hold_margin $setting(CTS_HOLD_MARGIN)
+repair_hold -hold_margin $setting(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -124,7 +124,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $setting(CTS_HOLD_MARGIN) \
+repair_hold -hold_margin $setting(CTS_HOLD_MARGIN) \
   -allow_setup_violations
 detailed_placement
 check_placement -verbose

@@ -26,6 +26,19 @@ proc open_stage {odb} {
   set_dont_use [dont_use_cells]
 }
 
+# Hold repair may use the kit's delay cells, HB1xp67 to HB4xp67, which the platform's bar on
+# its xp cells keeps out of every other step. With buffers alone the combiner's tree step
+# inserted 2,888 hold buffers, most of them chains of four or five into the SRAMs' inputs
+# (50 ps of hold) and one into each scan input, and its east strip could not legalize them
+# (DPL-0036); with the delay cells it inserted 1,417 and legalized.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  unset_dont_use $delay_cells
+  set failed [catch {repair_timing -hold {*}$args} message]
+  set_dont_use $delay_cells
+  if {$failed} { error $message }
+}
+
 # Every pattern of every get_* in an SDC must match something. The wrapper queries each pattern
 # alone and records the empty ones, and the caller fails after sourcing, because a typo would
 # otherwise drop a constraint with only a warning.

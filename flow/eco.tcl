@@ -398,7 +398,7 @@ if {[info exists setting(PARTITIONS)]} {
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} { set_false_path -setup -from $lockups }
 repair_timing -setup -setup_margin $setting(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $setting(ECO_HOLD_MARGIN) -allow_setup_violations
+repair_hold -hold_margin $setting(ECO_HOLD_MARGIN) -allow_setup_violations
 if {[info exists setting(PARTITIONS)]} {
   puts $report "repair: [move_off_partitions $placed] new cells moved off the partitions"
   estimate_parasitics -placement

@@ -60,7 +60,7 @@ detailed_placement
 global_route -end_incremental {*}$incremental_args -congestion_report_file $build/7_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $setting(CTS_HOLD_MARGIN) \
+repair_hold -hold_margin $setting(CTS_HOLD_MARGIN) \
   -allow_setup_violations
 if {[info exists setting(PARTITIONS)]} { move_off_partitions {} }
 global_route -start_incremental
