@@ -17,8 +17,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
-repair_hold -hold_margin $setting(CTS_HOLD_MARGIN) \
-  -allow_setup_violations
+# Hold is repaired only where setup keeps its slack, as in the clock tree step; the routed
+# ECO repairs what is left.
+repair_hold -hold_margin $setting(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

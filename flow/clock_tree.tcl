@@ -124,8 +124,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
-repair_hold -hold_margin $setting(CTS_HOLD_MARGIN) \
-  -allow_setup_violations
+# Hold is repaired only where setup keeps its slack; the routed ECO repairs what is left.
+# Allowed to break setup, the combiner's tree step put a 110 ps delay cell on rst_n ahead of
+# its whole reset tree for a 5 ps hold miss at one flop, and setup fell to -71.4 ps; without
+# that leave it inserted 530 cells in place of 1,417, with hold at FF +11.0 ps and setup
+# -23.2 ps.
+repair_hold -hold_margin $setting(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

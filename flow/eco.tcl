@@ -398,7 +398,10 @@ if {[info exists setting(PARTITIONS)]} {
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} { set_false_path -setup -from $lockups }
 repair_timing -setup -setup_margin $setting(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal
-repair_hold -hold_margin $setting(ECO_HOLD_MARGIN) -allow_setup_violations
+# Hold first where setup keeps its slack, then whatever is left down to no margin even at a
+# cost in setup, since a hold miss cannot be mended by a slower clock.
+repair_hold -hold_margin $setting(ECO_HOLD_MARGIN)
+repair_hold -hold_margin 0 -allow_setup_violations
 if {[info exists setting(PARTITIONS)]} {
   puts $report "repair: [move_off_partitions $placed] new cells moved off the partitions"
   estimate_parasitics -placement

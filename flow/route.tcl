@@ -60,8 +60,9 @@ detailed_placement
 global_route -end_incremental {*}$incremental_args -congestion_report_file $build/7_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_hold -hold_margin $setting(CTS_HOLD_MARGIN) \
-  -allow_setup_violations
+# Hold is repaired only where setup keeps its slack, as in the clock tree step; the routed
+# ECO repairs what is left.
+repair_hold -hold_margin $setting(CTS_HOLD_MARGIN)
 if {[info exists setting(PARTITIONS)]} { move_off_partitions {} }
 global_route -start_incremental
 detailed_placement
