@@ -57,9 +57,11 @@ ROUTE_THREADS = 6
 ROUTE_LAYERS = M2-M7
 ROUTE_CLOCK_LAYERS = M4-M7
 ROUTE_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
-# The long bus segments ran 5,000 to 9,000 um of their wire on M2 and M3. The router's
-# resistance-aware mode takes the worst-slack third of the nets to the upper layers.
-ROUTE_GLOBAL_ARGS = -resistance_aware -critical_nets_percentage 30
+# The router's resistance-aware mode (-resistance_aware -critical_nets_percentage 30), taken
+# up when the first floorplan's long bus segments ran 5,000 to 9,000 um of their wire on M2
+# and M3, stopped the route stage with GRT-0183 (heap underflow in the 3D maze route) during
+# the repair after the first global route, on an early top of the second floorplan. The
+# longest bus net is now 245 um, and the plain router is used.
 ROUTE_END_ITERATION = 64
 ROUTE_SLEW_MARGIN = 20
 
