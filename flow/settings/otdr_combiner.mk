@@ -16,12 +16,16 @@ FLOORPLAN_MACRO_HALO = 0.54
 # Two tone rows of 81.0 um and channel b of 10.8 um at the top.
 FLOORPLAN_DIE_HEIGHT = 172.8
 # Share of the width beside the macros that the channel between the mean columns takes; the
-# east strip has the rest. With equal halves the east strip, which takes the result and
-# noise inputs with their hold buffers and the average logic, held 84% of its rows after the
-# tree's repair and the mean channel 69%; at 0.46 they held 84% and 70%, and at 0.42 the
-# mean channel's global route overflowed 268 times at placement, against 15 at 0.5. With
-# 0.54 um halos, 0.44 gives the mean channel 7.94 um of rows and the east strip 11.01 um.
-FLOORPLAN_CHANNEL_SHARE = 0.44
+# east strip has the rest. The channel carries the pins of four mean SRAMs, two on each side.
+# While the tree's repair inserted up to 2,888 hold buffers, most of them in the east strip,
+# the east strip needed the larger part: at equal halves its rows were 84% full and at 0.44
+# 85%. With the hold repair's delay cells and no leave to break setup, the repair inserts
+# about 500 to 1,500 cells, and the channel's routing binds instead: from the same netlist
+# the first global route left 790 overflows at 0.44, 65 at 0.50 and 17 at 0.56, and the
+# detailed route at 0.44 still had 193 violations after 20 iterations (4 to 5 minutes
+# each). With 0.54 um halos, 0.56 gives the channel 10.42 um of rows and the east strip
+# 8.53 um.
+FLOORPLAN_CHANNEL_SHARE = 0.56
 FLOORPLAN_WEST_PINS =
 # South to north in the order of the tones' result pins across channel a: u_tone1 (near,
 # south), u_tone3 (far, south), u_tone2 (far, north), u_tone0 (near, north). In tone order
