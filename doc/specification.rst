@@ -530,12 +530,13 @@ each run is in the run records.
 In the combiner the four fakeram_256x128 stand in two columns of two, flush
 with the south and north core edges. The west column is mirrored (MY) and the
 east column is not, so all four pin edges face the channel between the
-columns, 9.02 um wide with 7.94 um of rows inside the macros' 0.54 um
+columns, 11.50 um wide with 10.42 um of rows inside the macros' 0.54 um
 keep-outs. The four fakeram7_256x32 stand in one column east of the mean
 macros, one keep-out from their backs, mirrored so that their pins face the
-strip along the east edge, 11.55 um wide with 11.01 um of rows, where the
-result and noise inputs enter. The east strip is the wider because it takes
-those inputs with their hold buffers as well as the average logic. The macros
+strip along the east edge, 9.07 um wide with 8.53 um of rows, where the
+result and noise inputs enter. The channel is the wider because the pins of
+four SRAMs escape into it: with the channel at 9.02 um the first global route
+left 790 overflows there (record Seventh round). The macros
 take 65% of the core. The result pins run south to north in the order of the
 tones' own result pins across channel ``a``: ``res1``, ``res3``, ``res2``,
 ``res0``, with ``cfg_noise_recip`` between ``res3`` and ``res2``.
@@ -596,7 +597,8 @@ latency of its registers at each corner, which the top's tree allows for.
 The top's registers lie in the strips and channels around the partitions, and
 its tree is built from the data flow rather than as one tree over the die. The
 port ``clk`` drives one buffer at the pin, and a trunk leads to a hub in
-channel a where channel b leaves it. From the hub start these branches:
+channel a where channel b leaves it. From the hub start these branches, each
+driven by a BUFx16f, since their wires run 80 to 150 um:
 
 ==================  ==========================================================
 branch              sinks
@@ -623,7 +625,13 @@ which toggles in step with it.
 After the tree, the constraints are read again so that the port budgets count
 from the mean clock arrival at the registers, and setup and hold are repaired
 at SS and FF with a hold margin of 15 ps, which covers the difference between a
-partition timed alone and timed flat. With both corners loaded, the timer
+partition timed alone and timed flat. Hold repair may use the kit's delay cells
+HB1xp67 to HB4xp67, which no other step uses, since the SRAMs' 50 ps of hold
+took chains of four or five buffers on each input. Before the routed ECO a hold
+repair never breaks setup: one delay cell on a shared net, such as ``rst_n``
+ahead of its whole reset tree, would cost every path through that net. The
+ECO repairs hold with its margin in the same way, then what is left down to
+no margin even at a cost in setup. With both corners loaded, the timer
 takes the early delay of the path through the divider from FF and its late
 delay from SS at every corner, so at the top the hold checks between ``clk``
 and ``axi_clk`` and at the AXI ports are repaired in a session of each corner

@@ -61,9 +61,27 @@ run  level     change                        synth   stage  WNS     TNS      hol
 36   tone      second floorplan, 81 um tall  39,460  8_eco  +23.9   0        +8.7   0         0    6,074.0    57.2
 37   combiner  second floorplan, two bands   12,332  6_cts  -15.1   -29.5    +10.2  97        --   --         57.5
 38   top       second floorplan, ECO fixes   5,393   8_eco  -94.9   -20,410  -8.2   0         0    1,247.9    --
+39   tone      delay cells in hold repair    39,460  8_eco  +19.1   0        +6.6   0         0    6,061.7    57.0
+40   combiner  mean channel 0.56             12,332  6_cts  +1.7    0        +11.3  17        --   --         57.0
+41   top       early views, plain router     5,393   8_eco  -34.9   -3,245   +16.2  0         0    --         --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
-Overflow was 0 on every layer wherever it was read. The overflow report of
+Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the
+changes and causes. Run 39 is the tone of ``make signoff`` in a clean clone
+of commit 445ae02 in an empty folder (2026-12-24), judged by a full sign-off
+run there and again from the working checkout at commit a972bd9 with the
+lock compared; both passed with the same figures. The rest of that ``make
+signoff`` was stopped in the combiner's detailed route, at the mean channel's
+old width. Run 40 is the combiner at the wider channel (a clone of commit
+a972bd9, 2026-12-25), given after its clock tree with the overflow of its
+first global route; its detailed route had not ended when the round closed.
+Run 41 is the top from its floorplan through its ECO on the tone's views of
+run 36 and combiner views written from the clock-tree database of a combiner
+built with the delay cells (commits a503804 and 445ae02 for the top's own
+stages); its figures are the flow's, in a session with both corners, where
+the ``axi_clk`` group reads worse than one corner at a time reads it.
+
+Overflow was 0 on every layer wherever it was read, except in runs 37 and 40. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been
 fixed, and its synthesized count was not kept.
 

@@ -20,28 +20,34 @@ across the combiner.
 
 ## State
 
-This is the sixth round, the first on the second floorplan, whose outline
-meets the goal: 69,385 um2 at 2.01:1, with every region of the top's core
-outside a partition a strip or channel of 10.8 um (the first layout was
-83,858 um2 with 151 x 106 um empty south of the combiner). The figures below
-come from runs 36 to 38, made in the working build on 2026-12-24 while the
-commits from c0cb1c0 to this README's were written, not from a clean clone.
+This is the seventh round, on the second floorplan (69,385 um2 at 2.01:1,
+every region of the top's core outside a partition a strip or channel of
+10.8 um). It changed the hold repair of every level, the combiner's channel
+and the top's clock branches and router (record `runs/seventh_round.rst`).
+The figures below name their runs: run 39 is the tone of `make signoff` in a
+clean clone of commit 445ae02 (2026-12-24), judged again by a full sign-off
+run from the working checkout at commit a972bd9, whose tone inputs are the
+same; runs 40 and 41 were made in separate clones of the working tree on
+2026-12-25. RTL freeze is at 609d4f0; the one RTL change since is the keep
+attribute on the sample stations' registers, which the bus plan calls for.
 
-**`otdr_tone` is signed off on its new shape (SIGNOFF PASS, run 36).** The
-combiner reached its clock tree (run 37) but has no routed layout: its route
-stage did not end in this round (record `runs/sixth_round.rst`). The top was
-routed through its ECO on combiner views from the combiner's clock-tree
-database (run 38) and has no GDS or sign-off run, since the combiner has no
-GDS. Flat timing, scan shift, the reset check and the latency bench on
-netlists were not run on the second floorplan. RTL freeze is at 609d4f0; the
-one RTL change since is the keep attribute on the sample stations' registers,
-which the bus plan calls for.
+**`otdr_tone` is signed off (SIGNOFF PASS, run 39), rebuilt from an empty
+build folder.** The combiner has no routed layout yet: at the share of
+width that the first three rounds gave its mean channel, its first global
+route left 790 overflows and its detailed route did not converge; at the
+wider channel now committed the overflow fell to 17 (run 40), and its
+detailed route had 9 violations left after 13 iterations when this round
+closed. The top was routed through its ECO on early combiner views (run 41)
+with hold met at FF in the flow's reading; it has no GDS or sign-off run,
+since the combiner has none. The clean `make signoff` of commit 445ae02 was
+stopped in the combiner's detailed route, so no run of this round reached
+the top's sign-off, flat timing, the hand-off or a release.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | open checks |
 |---|---|---|---|---|
-| `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.2% | **PASS**, 26 checks passed (run 36) | none |
-| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 51.6%, 57.5% after the clock tree | none on this floorplan (run 37 stopped in routing) | routing, slack (listed) |
-| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | none on this floorplan (run 38 routed, no GDS) | slack, electrical, drc, levels (listed) |
+| `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 27 checks passed with the lock compared (run 39) | none |
+| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.0% after the clock tree | none on this floorplan (run 40 in detailed routing) | routing, slack (listed) |
+| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | none on this floorplan (run 41 routed, no GDS) | slack, electrical, drc, levels (listed) |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -55,15 +61,15 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | die area | at most 72,000 um2 | 69,385 um2 | floorplan, run 38 |
 | width over height | about 2 | 2.01 | floorplan, run 38 |
 | plain channels and uncovered core | at most 12 um | 10.8 um widest | `check_floorplan_otdr_top` on run 38 |
-| setup, tone | 0 or better | +23.9 ps | sign-off, SS, run 36 |
-| hold, tone | 0 or better | +8.7 ps | sign-off, run 36 |
-| setup and hold, combiner | 0 or better | not measured (no routed layout) | run 37 |
-| setup and hold, top | 0 or better | not signed off; the flow reads clk +22.0 ps, axi_clk -94.9 ps in a two-corner session, hold -8.2 ps at FF | flow, run 38 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.60%; combiner and top not measured | sign-off, run 36 |
-| clock slew at TT | at most 60 ps | tone 40.3 ps | sign-off, run 36 |
+| setup, tone | 0 or better | +19.1 ps | sign-off, SS, run 39 |
+| hold, tone | 0 or better | +6.6 ps | sign-off, run 39 |
+| setup and hold, combiner | 0 or better | not measured (no routed layout) | run 40 |
+| setup and hold, top | 0 or better | not signed off; the flow reads hold +16.2 ps at FF, axi_clk -34.9 ps in a two-corner session | flow, run 41 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.60%; combiner and top not measured | sign-off, run 39 |
+| clock slew at TT | at most 60 ps | tone 39.6 ps | sign-off, run 39 |
 | SLVT share | at most 25% | 0% in the tone and the top | `check_targets_slvt` on runs 36 and 38 |
 | M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `check_targets_reserved_m6` on run 38 |
-| coverage, mutants | 90%; 85% all, 70% control | passed | sign-off, run 36 |
+| coverage, mutants | 90%; 85% all, 70% control | passed | sign-off, run 39 |
 | flat timing | met at SS and FF in both modes | not measured on this floorplan | none |
 
 The locked sign-off limits are in `signoff/*.limits.toml`. They add the
@@ -83,15 +89,22 @@ and its slacks still from the first floorplan. The integration notes are in
   pass, with coverage above 98% at every level.
 - The flow from synthesis to GDS for every level, run end to end by `make
   signoff` from a clean checkout in the first floorplan (commit 5b1cd0b).
-- The outline at its goal, checked by `make check-targets`, which now also
+- The outline at its goal, checked by `make check-targets`, which also
   fails any uncovered core region wider than 12 um and a die over the goal
   (it fails run 35's layout twice).
-- `otdr_tone` signed off at its new shape (run 36).
+- `otdr_tone` signed off at its new shape, rebuilt from an empty build
+  folder with this round's flow (run 39).
 - Both sample stations kept in the netlist.
+- Hold repair: every hold repair may use the kit's delay cells, and before
+  the routed ECO none may break setup. The combiner's tree step went from
+  2,888 hold buffers that could not be legalized to 530 cells, and the
+  cause of the combiner's old `rst_n` setup miss (run 34, -11.6 ps) was a
+  hold buffer on `rst_n` ahead of its whole reset tree, which the repair may
+  no longer insert.
 - The routed ECO routes changed clock nets before its signal repair, and at
   the top estimates every net again after its buffers move off the
-  partitions (on run 35's database the flow's final setup went from -121.0 to
-  -51.2 ps).
+  partitions. On the early top of run 41 it ends with hold met at FF
+  (+16.2 ps in the flow's reading; run 38: -8.2 ps).
 - Hand-off: `make handoff` writes every view with a manifest and `make
   check-handoff` loads them back (tested on the first floorplan's runs; the
   top's timing view agrees with flat timing inside the top and is up to
@@ -102,26 +115,22 @@ and its slacks still from the first floorplan. The integration notes are in
 
 ### Open
 
-- The combiner's routing on the second floorplan: the route script's
-  incremental routes now keep the first route's arguments; the next run
-  starts from its clock tree.
+- The combiner's routed layout: with its mean channel at 0.56 of the width
+  beside the macros its first global route leaves 17 overflows (790 at
+  0.44), and its detailed route had 9 violations left after 13 iterations
+  when this round closed (run 40).
 - The combiner's ECO, GDS and sign-off, then the top's GDS and sign-off,
-  flat timing, the bus plan's slacks and the hand-off on the second
-  floorplan.
-- The top's ECO: its clock-first step upsized nine clock drivers and left
-  hold -8.2 ps at FF in the flow's reading.
-- The combiner's setup from `rst_n` to its dither LFSR (run 34, -11.6 ps):
-  a budget of 600 ps inside the partition for that port was refused by the
-  sign-off's constraint check (every input keeps 600 ps outside), so the
-  cause, the reset's own buffer tree across the partition, is still to be
-  fixed. The fixes for `scan_out[0]` (latch by the pin) and for hold after
-  the ECO's reroute (clock nets first) are in place and not yet judged by a
-  routed run.
+  flat timing, the bus plan's slacks, the hand-off, `make signoff` from a
+  clean clone and the release on the second floorplan.
+- The top's clock branches: their wires lie partly on M4, so the routed ECO
+  still upsizes eight branch drivers (84 to 236 ps of load slew at SS) after
+  the tree's balance (run 41).
+- The top's global route uses the plain router: the resistance-aware mode
+  stopped the route with a heap underflow in the router (GRT-0183).
 - No mode of the constraints has `test_mode` at 1 with `scan_en` at 0, so the
   capture cycle of a scan test is not timed.
 - The top's Liberty view has no AXI arcs (OpenSTA writes arcs only for
   clocks that enter at an input port).
-- `make signoff` from a clean clone on the second floorplan.
 
 ## Tools
 
