@@ -62,7 +62,7 @@ run  level     change                        synth   stage  WNS     TNS      hol
 37   combiner  second floorplan, two bands   12,332  6_cts  -15.1   -29.5    +10.2  97        --   --         57.5
 38   top       second floorplan, ECO fixes   5,393   8_eco  -94.9   -20,410  -8.2   0         0    1,247.9    --
 39   tone      delay cells in hold repair    39,460  8_eco  +19.1   0        +6.6   0         0    6,061.7    57.0
-40   combiner  mean channel 0.56             12,332  6_cts  +1.7    0        +11.3  17        --   --         57.0
+40   combiner  mean channel 0.56             12,332  route  -96.9   -912.8   +10.8  17        9    --         --
 41   top       early views, plain router     5,393   8_eco  -34.9   -3,245   +16.2  0         0    --         --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
@@ -73,8 +73,9 @@ run there and again from the working checkout at commit a972bd9 with the
 lock compared; both passed with the same figures. The rest of that ``make
 signoff`` was stopped in the combiner's detailed route, at the mean channel's
 old width. Run 40 is the combiner at the wider channel (a clone of commit
-a972bd9, 2026-12-25), given after its clock tree with the overflow of its
-first global route; its detailed route had not ended when the round closed.
+a972bd9, 2026-12-25), given after its detailed route (the flow's figures,
+with the overflow of its first global route and the router's violations
+left); its ECO had not ended when the round closed.
 Run 41 is the top from its floorplan through its ECO on the tone's views of
 run 36 and combiner views written from the clock-tree database of a combiner
 built with the delay cells (commits a503804 and 445ae02 for the top's own

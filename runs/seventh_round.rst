@@ -1,12 +1,13 @@
-Seventh round: hold repair, the reset's setup and a clean rebuild
-================================================================
+Seventh round: hold repair, the reset's setup and the combiner's channel
+========================================================================
 
 The combiner had no routed layout on the second floorplan. Built again from
 its floorplan at commit f0bcffd (with the 600 ps outside budget of ``rst_n``
 restored), its clock tree step stopped in legalization. This round found the
 cause, and with it the cause of the combiner's old ``rst_n`` miss, changed
-the hold repair of every level and the top's clock branches, and then built
-every level with ``make signoff`` from a clean clone.
+the hold repair of every level, the top's clock branches and router and the
+combiner's channel, and started ``make signoff`` from a clean clone, which
+signed off the tone and was stopped in the combiner's detailed route.
 
 Tree repair that could not be legalized
 ---------------------------------------
@@ -153,18 +154,36 @@ Setup +19.1 ps at SS, hold +6.6 ps, drop 0.60% (VSS), clock slew 39.6 ps at
 TT, cell area 6,061.7 um2 (57.0% of the core). The tree step inserted 2,176
 hold cells; the flow's figures after the ECO were setup +19.1 ps and hold
 +12.2 ps at FF. Stage times in that run, with the combiner beside it: route
-3,716 s, ECO 1,641 s.
+3,716 s, ECO 1,641 s. ``make scan-shift-otdr_tone`` on its final netlist, with the
+delay cells in it, passed::
+
+    scan: PASS, 4 chains, 2006 cycles
 
 Combiner (run 40): at the 0.56 channel the placement's congestion report
 held 3 entries (48 at 0.44), the tree step ended at setup +1.7 ps and hold
 +11.3 ps at FF, and the first global route left 17 overflows. Detailed
 routing started at 8,460 violations (17,346 at 0.44), was at 216 after four
-iterations and at 9 after twelve; the thirteenth iteration had run over
-15 minutes when the round closed, so the combiner still has no routed
-layout, ECO, GDS or sign-off run.
+iterations and at 9 after twelve; the router then stopped improving and
+skipped its remaining iterations, leaving 9 violations, M4 shorts and
+spacing at the SRAMs' pin edges and over the macros (route stage 3,587 s).
+Setup read -82.1 ps at global route and -96.9 ps after detailed routing
+(TNS -0.91 ns), hold +10.8 ps at FF. The worst path, from ``mean_valid`` to
+the weight unit's reciprocal digits, passes two HB4xp67 cells that the route
+step's hold repair inserted (115.7 and 123.4 ps at SS); a delay cell that
+gives the hold its few picoseconds at FF costs two to three times as much at
+SS, and the repair judged setup on global-route parasitics.
+
+The combiner's ECO then began on that database (clone of commit a972bd9).
+Threshold swaps took setup from -96.9 to -5.6 ps (75 cells to LVT). The
+clock step gave eight SRAM clock pins drivers of their own (leaf load slew 72
+to 151 ps at SS); with those nets routed and extracted, setup read -46.5 ps
+and hold -27.0 ps at FF before the signal repair, and that routing kept 5
+violations. The signal repair rerouted its nets (first pass 6,976
+violations, second 760) and had not ended when the round closed, so the
+combiner has no final database, GDS or sign-off run in this round.
 
 The clean ``make signoff`` of commit 445ae02 was stopped in the combiner's
 detailed route at the old channel width (above). Not run in this round: the
-combiner's and the top's GDS and sign-off, flat timing, scan shift, the
+combiner's and the top's GDS and sign-off, flat timing, their scan shift, the
 four-state reset check, ``make latency-netlist``, ``make handoff`` and
 ``make check-handoff`` on the second floorplan, and the release.

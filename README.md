@@ -35,9 +35,9 @@ attribute on the sample stations' registers, which the bus plan calls for.
 build folder.** The combiner has no routed layout yet: at the share of
 width that the first three rounds gave its mean channel, its first global
 route left 790 overflows and its detailed route did not converge; at the
-wider channel now committed the overflow fell to 17 (run 40), and its
-detailed route had 9 violations left after 13 iterations when this round
-closed. The top was routed through its ECO on early combiner views (run 41)
+wider channel now committed the overflow fell to 17 (run 40); its detailed
+route ended with 9 violations and setup -96.9 ps, and its ECO, which reroutes
+them, had not ended when this round closed. The top was routed through its ECO on early combiner views (run 41)
 with hold met at FF in the flow's reading; it has no GDS or sign-off run,
 since the combiner has none. The clean `make signoff` of commit 445ae02 was
 stopped in the combiner's detailed route, so no run of this round reached
@@ -46,7 +46,7 @@ the top's sign-off, flat timing, the hand-off or a release.
 | level | die, core (um) | utilization at placement, final | full sign-off run | open checks |
 |---|---|---|---|---|
 | `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 27 checks passed with the lock compared (run 39) | none |
-| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.0% after the clock tree | none on this floorplan (run 40 in detailed routing) | routing, slack (listed) |
+| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.0% after the clock tree | none on this floorplan (run 40 in its ECO) | routing, slack (listed) |
 | `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | none on this floorplan (run 41 routed, no GDS) | slack, electrical, drc, levels (listed) |
 
 Every miss stands in `signoff/pending` with its figure and cause.
@@ -117,8 +117,10 @@ and its slacks still from the first floorplan. The integration notes are in
 
 - The combiner's routed layout: with its mean channel at 0.56 of the width
   beside the macros its first global route leaves 17 overflows (790 at
-  0.44), and its detailed route had 9 violations left after 13 iterations
-  when this round closed (run 40).
+  0.44), but its detailed route ends with 9 violations at the SRAMs' pin
+  edges and setup -96.9 ps, partly from delay cells that the route step's
+  hold repair put on setup paths judged on global-route parasitics (run 40).
+  Its ECO had not ended when this round closed.
 - The combiner's ECO, GDS and sign-off, then the top's GDS and sign-off,
   flat timing, the bus plan's slacks, the hand-off, `make signoff` from a
   clean clone and the release on the second floorplan.
