@@ -179,8 +179,10 @@ clock step gave eight SRAM clock pins drivers of their own (leaf load slew 72
 to 151 ps at SS); with those nets routed and extracted, setup read -46.5 ps
 and hold -27.0 ps at FF before the signal repair, and that routing kept 5
 violations. The signal repair rerouted its nets (first pass 6,976
-violations, second 760) and had not ended when the round closed, so the
-combiner has no final database, GDS or sign-off run in this round.
+violations, second 760, then 11 to 19 from the seventh iteration on) and
+had not ended when the round closed, so the combiner has no final database,
+GDS or sign-off run in this round. The first route's 9 violations lay at the
+SRAMs' pin edges; where the ECO's lie was not read.
 
 The clean ``make signoff`` of commit 445ae02 was stopped in the combiner's
 detailed route at the old channel width (above). Not run in this round: the
