@@ -74,7 +74,12 @@ CTS_HOLD_MARGIN = 15
 ROUTE_THREADS = 8
 ROUTE_LAYERS = M2-M6
 ROUTE_CLOCK_LAYERS = M4-M6
-ROUTE_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.15 M5 0.25 M6 0.15
+# M5 carries no pins here (cells' pins are on M1 and M2, the SRAMs' on M4), and its straps are
+# blockages already, so it keeps only a small reserve. At 0.25 the first global route left 16
+# overflows, all where a net that came down M5 over an SRAM's edge inside a reserved M6 band
+# had no horizontal layer to reach the channel, and the detailed route ended with 9 M4 shorts
+# there (run 40); at 0.10 it left none (run 42).
+ROUTE_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.15 M5 0.10 M6 0.15
 ROUTE_END_ITERATION = 64
 ROUTE_INCREMENTAL_ITERATIONS = 10
 ROUTE_SLEW_MARGIN = 20
@@ -86,3 +91,11 @@ ECO_ROUNDS = 8
 ECO_SWAP_GUARD = 30
 ECO_CLOCK_SLEW = 60
 ECO_CLOCK_UPSIZE = 0
+
+# clock tree regions
+# One tree for each column of registers, the mean channel and the east strip, balanced at
+# their roots. One tree over both put 282 to 388 ps of arrival spread at SS on the registers
+# (placement parasitics); two gave 297 to 327 ps, with each SRAM on a buffer of its own, and
+# the columns' means 3 ps apart without a delay buffer (runs 40 and 42).
+CTS_REGIONS = 1
+CTS_BRANCH_TOLERANCE = 10
