@@ -589,10 +589,20 @@ the root and BUFx4 to BUFx12 below it, with sinks clustered 20 at a time within
 a pair of SRAMs. The top clusters its regions' sinks within 30 um too, since
 its strips and channels are long and narrow. Buffers are spaced for M5's resistance, since clock wires run on M4 to
 M6 in the partitions and up to M7 at the top. The SRAMs' clock pins are held
-off the tree while it is built and then joined to its nearest leaf, so that
-the SRAMs are clocked with the registers around them rather than on an early
-tree of their own. Each partition's timing view comes with the mean clock
-latency of its registers at each corner, which the top's tree allows for.
+off the tree while it is built, so that the SRAMs are clocked with the
+registers around them rather than on an early tree of their own, and each then
+gets a BUFx8 of its own beside the pin, fed from the input of the nearest
+leaf's buffer: joined to the leaf itself, a pin's 25 fF made its leaf 35 to
+50 ps later than the rest. The combiner's registers lie in two columns, the
+mean channel and the east strip, with SRAMs between them, and one tree over
+both put its branch points on the SRAMs, whose legalized buffers drove up to
+238 um of wire. Each column therefore gets a tree of its own from a root at
+its middle; both roots hang on one hub at the middle of the mean channel,
+which the clock pin reaches through a buffer beside it, and the column whose
+registers' mean latency at SS is earlier takes BUFx4 delay buffers at its
+root until the two are within 10 ps. Each partition's timing view comes with
+the mean clock latency of its registers at each corner, which the top's tree
+allows for.
 
 The top's registers lie in the strips and channels around the partitions, and
 its tree is built from the data flow rather than as one tree over the die. The

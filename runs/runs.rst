@@ -64,6 +64,7 @@ run  level     change                        synth   stage  WNS     TNS      hol
 39   tone      delay cells in hold repair    39,460  8_eco  +19.1   0        +6.6   0         0    6,061.7    57.0
 40   combiner  mean channel 0.56             12,332  route  -96.9   -912.8   +10.8  17        9    --         --
 41   top       early views, plain router     5,393   8_eco  -34.9   -3,245   +16.2  0         0    --         --
+42   combiner  tree a column, M5 reserve     12,324  8_eco  +7.8    0        +15.0  0         0    2,127.8    57.3
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the
@@ -81,6 +82,14 @@ run 36 and combiner views written from the clock-tree database of a combiner
 built with the delay cells (commits a503804 and 445ae02 for the top's own
 stages); its figures are the flow's, in a session with both corners, where
 the ``axi_clk`` group reads worse than one corner at a time reads it.
+
+Run 42 is the eighth round (record ``eighth_round``): the combiner from its
+clock tree on, with a tree for each register column, each SRAM on a clock
+buffer of its own and an M5 reserve of 0.10 for the global router (commit
+2f8ce2a), on run 40's placement, whose inputs that commit leaves unchanged;
+a clone of the working tree, 2026-12-25. Its full sign-off run passed with
+the lock compared (28 checks, the record among them, after a run with
+``--record`` had written its figures).
 
 Overflow was 0 on every layer wherever it was read, except in runs 37 and 40. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been

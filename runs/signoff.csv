@@ -2,18 +2,18 @@ name,figure,value
 otdr_combiner,bench_bin_cycles,8
 otdr_combiner,bench_marker_latency,36
 otdr_combiner,bench_missed_bins,0
-otdr_combiner,cell_area_um2,2204.03
-otdr_combiner,core_area_um2,10726.4
-otdr_combiner,die_area_um2,11188.1
+otdr_combiner,cell_area_um2,2127.85
+otdr_combiner,core_area_um2,10735
+otdr_combiner,die_area_um2,11244.1
 otdr_combiner,excepted_endpoints,0
 otdr_combiner,exceptions,4
-otdr_combiner,hold_slack_ns,-0.016945
+otdr_combiner,hold_slack_ns,0.015004
 otdr_combiner,period_ns,1
-otdr_combiner,power_mw,56.3789
-otdr_combiner,setup_slack_ns,-0.011555
+otdr_combiner,power_mw,56.414
+otdr_combiner,setup_slack_ns,0.007789
 otdr_combiner,synth_cells,12324
 otdr_combiner,timed_endpoints,9996
-otdr_combiner,wire_length_um,137121
+otdr_combiner,wire_length_um,155640
 otdr_tone,bench_bin_cycles,8
 otdr_tone,bench_marker_latency,36
 otdr_tone,bench_missed_bins,0

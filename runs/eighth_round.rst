@@ -1,0 +1,89 @@
+Eighth round: the combiner's clock tree and its routed layout
+=============================================================
+
+Run 40 (seventh round) routed the combiner at the wider channel but ended its
+detailed route with 9 violations and setup -96.9 ps. This round read that
+layout for the cause of both, changed the combiner's clock tree and its M5
+routing reserve, and routed, repaired and signed off the combiner (run 42).
+Every run here was made in a separate clone of the working tree on
+2026-12-25; the figures name their runs.
+
+Setup lost after the tree step
+------------------------------
+
+The worst path of run 40's route, into ``u_weight.recip_digits_q[7]``, read
++259.0 ps at SS in the tree step's database (placement parasitics) and
+-96.9 ps routed. The route step's hold repair had put three HB4xp67 on it
+(115 to 123 ps each at SS), since the global route had shown hold misses of
+up to -103.4 ps (``product_carry[12]``) where the tree step had left none.
+That miss came from the clock, not the data: the leaf of
+``product_carry[12]`` hung on ``clknet_3_0__leaf_clk``, one BUFx12 in the
+middle of the mean channel driving 238 um of wire (73 um of it on M4) to nine
+leaves down the channel's south half and two in the east strip. Its leaf
+delay at FF was 82.9 ps on placement parasitics and 146.6 ps routed.
+
+The clock arrivals at the registers, at SS (the maximum arrival of each
+clock pin, read with both corners loaded):
+
+===================================================  =================  ==================
+tree                                                 registers (ps)     SRAM clock pins (ps)
+===================================================  =================  ==================
+one tree (run 40), placement parasitics              270.5 to 400.4     344.6 to 401.5
+one tree (run 40), routed                            240.3 to 388.2     307.4 to 349.4
+one tree, buffers every 25 um                        279.6 to 412.6     326.2 to 413.6
+one tree, levels balanced                            270.5 to 400.4     344.6 to 401.5
+one tree, clusters of 10                             281.4 to 389.9     333.4 to 391.0
+a tree for each column                               297.3 to 353.3     338.0 to 357.8
+a tree for each column, SRAMs on own buffers (42)    297.3 to 327.2     324.9 to 336.5
+===================================================  =================  ==================
+
+The late registers of the single tree lay in the corners: its level-2 and
+level-3 branch points fell on the SRAMs (the registers stand only in the mean
+channel and the east strip), and the buffers legalized beside them drove long
+wires. The builder's own options left that spread as it was. With a tree for
+each column the late leaves were the ones that had taken an SRAM clock pin
+(25 fF); each SRAM now has a BUFx8 of its own beside its pin, fed from the
+input of the nearest leaf's buffer. The two columns' mean latencies came out
+276.0 and 278.9 ps at SS, so neither took a delay buffer. Hold cells after the
+tree step: 1,487 with one tree, 1,275 with the two; of these 625 are on scan
+inputs, 591 on paths through logic and 29 on SRAM inputs.
+
+The tone's tree step with the changed script wrote a database identical to
+run 39's byte for byte, since the tone has no SRAM and no regions.
+
+Overflow inside the reserved bands
+----------------------------------
+
+All 17 overflows of run 40's first global route, and all 9 violations that its
+detailed route left (M4 shorts with an SRAM's obstruction and supply pins),
+lay inside the combiner's two reserved M6 bands, at the edges of the mean
+SRAMs. There, no horizontal layer crosses an SRAM (M2 and M4 are the SRAM's,
+M6 the top's), so a net that came down M5 over an SRAM's edge could not reach
+the channel. The global router had taken that path because the channel's own
+vertical tracks were used up at its reserve of a quarter of M5. M5 carries no
+pins in the combiner and its straps are blockages already; at a reserve of
+0.10 the first global route of the same tree's database left no overflow
+(0.25: 16), and the detailed route ended with none.
+
+Run 42
+------
+
+===========================  ===========================================
+step                         result
+===========================  ===========================================
+tree step                    setup +1.8 ps at SS, hold +15.0 ps at FF,
+                             1,275 hold cells, 56.5% utilization
+global route                 0 overflow; after its repairs setup -15.8 ps,
+                             hold +12.2 ps at FF
+detailed route (1,120 s)     0 violations; setup -12.2 ps, hold +13.4 ps
+ECO (560 s)                  12 threshold swaps to +13.3 ps; 99 nets
+                             rerouted, 0 violations; setup +13.9 ps, hold
+                             +15.0 ps (flow's reading)
+full sign-off run            SIGNOFF PASS, 27 checks passed with the lock
+                             compared; setup +7.8 ps, hold +15.0 ps
+===========================  ===========================================
+
+The first full run failed only the two pending rows that nothing failed under
+any more (``otdr_combiner:routing`` and ``otdr_combiner:slack``) and the
+record, whose figures were run 34's; the rows were removed, a run with
+``--record`` wrote the new figures, and a plain run compared them.
