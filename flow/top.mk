@@ -1,7 +1,7 @@
 PARTITIONS := otdr_tone otdr_combiner
 
 .PHONY: synth-otdr_top floorplan-otdr_top pdn-otdr_top \
-  place-otdr_top gds-otdr_top image-otdr_top image-routed-otdr_top check-floorplan-otdr_top
+  place-otdr_top gds-otdr_top image-otdr_top image-routed-otdr_top image-routed-otdr_combiner check-floorplan-otdr_top
 
 # partition views
 # Each view is written in a session of its own, so no corner leaks into another's model.
@@ -42,6 +42,11 @@ gds-otdr_top: eco-otdr_top $(addprefix gds-,$(PARTITIONS))
 
 image-otdr_top: place-otdr_top
 	cp build/otdr_top/5_dpl.png doc/images/otdr_top_placed.png
+
+image-routed-otdr_combiner: eco-otdr_combiner
+	LEVEL=otdr_combiner SETTINGS=flow/settings/otdr_combiner.mk QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=220 \
+	  openroad -no_init -no_splash -exit flow/routed_image.tcl > build/otdr_combiner/logs/routed_image.log 2>&1
+	cp build/otdr_combiner/8_eco.png doc/images/otdr_combiner_routed.png
 
 image-routed-otdr_top: eco-otdr_top
 	LEVEL=otdr_top SETTINGS=flow/settings/otdr_top.mk QT_QPA_PLATFORM=offscreen \
