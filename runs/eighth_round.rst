@@ -87,3 +87,60 @@ The first full run failed only the two pending rows that nothing failed under
 any more (``otdr_combiner:routing`` and ``otdr_combiner:slack``) and the
 record, whose figures were run 34's; the rows were removed, a run with
 ``--record`` wrote the new figures, and a plain run compared them.
+
+The same combiner build was made again by ``make signoff`` in a clean clone of
+commit 9feafd9 with an empty build folder (started 2026-12-25 06:33 UTC): its
+final database is identical to run 42's byte for byte, its GDS differs only
+in the stream's time stamp, and its sign-off run passed (28 checks).
+
+Top on early views (run 43)
+---------------------------
+
+To start the top while the combiner was routed, it was placed, clocked and
+routed on combiner views written from the tree step's database of run 42
+(placement parasitics), with the tone of run 39; its ECO then ran on run
+42's final views. After the route: setup +3.5 ps, hold +6.9 ps at FF, no
+router violation. The ECO upsized ten clock branch drivers again (118 to
+186 ps of load slew at SS), rerouted 2,059 nets and ended with 47 router
+markers (clock nets with a double-spacing rule beside the rails) and, in its
+two-corner session, setup -106.4 ps on one ``axi_clk`` path and hold +17.0 ps
+at FF. Its full sign-off run (lock compared) failed:
+
+==============  ===========================================================
+check           finding
+==============  ===========================================================
+electrical      63 pins over the 320 ps slew limit at SS, up to 585 ps, most
+                of them the inputs of the ECO's ``wire`` buffers: the ECO's
+                last repair judges the nets that it made or moved on
+                placement estimates, which fall short of their routed wires
+slack           setup -66.9 ps at SS on one endpoint
+                (``u_axi.write_address[5]`` to ``s_axi_bresp[1]``); hold
+                -6.2 ps at FF on two endpoints and -5.6 ps in shift on one
+                scan input
+clocks          one clock pin at 82.1 ps of slew at TT (limit 60)
+macros, lvs     six shorts at the combiner's pins in the merged GDS, and the
+                combiner's LEF differs from the one the layout was made
+                with: the abstract from the tree step's database has none of
+                the routed combiner's wires in the 0.5 um border that the
+                abstract leaves open, so the top routed where the final
+                combiner has metal
+ir              stopped: ``signoff/otdr_top.power.toml`` still held the first
+                floorplan's bumps, 36 of them beyond the second floorplan's
+                die; it is now the bump file of the current floorplan
+drc             M6.S.2: 48 markers, pairs 22 nm apart at the tones' west
+                edges (x 87.69 and 87.71 um), every 5.4 um: the top's M6
+                pieces stop 0.1 um short of a partition, and the M6 pad of a
+                via onto a tone's strap reaches 78 nm past the tone's edge.
+                M6.S.1: 2 markers 16 nm apart along the combiner's north
+                edge (x 21.7 to 29.6 um)
+levels          passed; its pending row was stale
+==============  ===========================================================
+
+Flat timing of run 43 with runs 39 and 42 (``make flat-timing`` in the same
+clone): func setup -66.9 ps at SS (the same ``axi_clk`` path), hold -6.2 ps at
+FF, shift hold -11.2 ps at FF on ``s_axi_rdata`` outputs; every bus segment
+meets setup at SS and hold at SS and FF, the far result segments with the
+least setup (+103.7 and +110.5 ps).
+
+The top was then built again from its floorplan on run 42's final views
+(run 44).

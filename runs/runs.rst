@@ -65,6 +65,7 @@ run  level     change                        synth   stage  WNS     TNS      hol
 40   combiner  mean channel 0.56             12,332  route  -96.9   -912.8   +10.8  17        9    --         --
 41   top       early views, plain router     5,393   8_eco  -34.9   -3,245   +16.2  0         0    --         --
 42   combiner  tree a column, M5 reserve     12,324  8_eco  +7.8    0        +15.0  0         0    2,127.8    57.3
+43   top       early views, final in ECO     5,388   8_eco  -66.9   -116.3   -6.2   0         47   1,259.0    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the
@@ -90,6 +91,15 @@ buffer of its own and an M5 reserve of 0.10 for the global router (commit
 a clone of the working tree, 2026-12-25. Its full sign-off run passed with
 the lock compared (28 checks, the record among them, after a run with
 ``--record`` had written its figures).
+
+Run 43 is the top placed, clocked and routed on combiner views written from
+the clock-tree database of run 42's tree (``views_early``, outside the flow)
+and the tone of run 39, with its ECO run again on run 42's final views
+(commit 9feafd9, route at 4 threads and ECO at the committed 6), judged by a
+full sign-off run with the lock compared: it failed (record
+``eighth_round``). Its DRC column is the router's count of markers after the
+ECO, all spacing of clock nets with a double-spacing rule to the rails, which
+sign-off's routing check holds to the LEF's spacing and passed.
 
 Overflow was 0 on every layer wherever it was read, except in runs 37 and 40. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been

@@ -16,38 +16,49 @@ The routed top of run 38, 2026-12-24 (373.5 x 185.8 um): the combiner at the
 west over both tone rows, the four tones in two rows and two columns, the
 bottom row mirrored, with the strips and channels between them. The pink
 stripes are the partitions' reserved M6 bands, one across each tone and two
-across the combiner.
+across the combiner. The combiner's own final layout (run 42) is in
+`doc/images/otdr_combiner_routed.png`.
 
 ## State
 
-This is the seventh round, on the second floorplan (69,385 um2 at 2.01:1,
+This is the eighth round, on the second floorplan (69,385 um2 at 2.01:1,
 every region of the top's core outside a partition a strip or channel of
-10.8 um). It changed the hold repair of every level, the combiner's channel
-and the top's clock branches and router (record `runs/seventh_round.rst`).
-The figures below name their runs: run 39 is the tone of `make signoff` in a
-clean clone of commit 445ae02 (2026-12-24), judged again by a full sign-off
-run from the working checkout at commit a972bd9, whose tone inputs are the
-same; runs 40 and 41 were made in separate clones of the working tree on
-2026-12-25. RTL freeze is at 609d4f0; the one RTL change since is the keep
-attribute on the sample stations' registers, which the bus plan calls for.
+10.8 um). It gave the combiner a clock tree for each of its two register
+columns and a smaller M5 reserve in its global route, and signed it off
+(record `runs/eighth_round.rst`). The figures below name their runs: run 39
+is the tone of `make signoff` in a clean clone of commit 445ae02
+(2026-12-24); run 42 is the combiner built from its clock tree on in a clone
+of the working tree at commit 2f8ce2a (2026-12-25); runs 43 and 44 are tops
+made in such clones (below). RTL freeze is at 609d4f0; the one RTL change
+since is the keep attribute on the sample stations' registers, which the bus
+plan calls for.
 
-**`otdr_tone` is signed off (SIGNOFF PASS, run 39), rebuilt from an empty
-build folder.** The combiner has no routed layout yet: at the share of
-width that the first three rounds gave its mean channel, its first global
-route left 790 overflows and its detailed route did not converge; at the
-wider channel now committed the overflow fell to 17 (run 40); its detailed
-route ended with 9 violations and setup -96.9 ps, and its ECO, which reroutes
-them, had not ended when this round closed. The top was routed through its ECO on early combiner views (run 41)
-with hold met at FF in the flow's reading; it has no GDS or sign-off run,
-since the combiner has none. The clean `make signoff` of commit 445ae02 was
-stopped in the combiner's detailed route, so no run of this round reached
-the top's sign-off, flat timing, the hand-off or a release.
+**`otdr_tone` (run 39) and `otdr_combiner` (run 42) are signed off (SIGNOFF
+PASS, with the lock compared).** A `make signoff` from a clean clone of
+commit 9feafd9 in an empty build folder, started 2026-12-25 06:33 UTC and
+fast-forwarded during its run to commit a31ab9c (which changes only the
+top's power sources file and documents, none of the build's inputs), rebuilt
+the combiner to a final database identical byte for byte to run 42's and
+signed it off again (28 checks). That run was still building the tone and the
+top when this state was written; it is not a result here.
+
+The top has no passing sign-off run. Run 43 was placed, clocked and routed
+on combiner views written from the combiner's clock-tree database, and only
+its ECO read the final views; its sign-off run failed on the top's own
+slew (63 pins up to 585 ps at SS, limit 320 ps) and slack (setup -66.9 ps on
+one `axi_clk` endpoint, hold -6.2 ps at FF on two), one clock pin's slew
+(82.1 ps at TT), six shorts at the combiner's pins in the merged GDS and the
+combiner's LEF check, because the combiner's final abstract differs from the
+one the top was routed against, and the drop check, whose power sources
+were still the first floorplan's bumps (now replaced). Run 44, the top from
+its floorplan on the final views, was in its ECO when this state was
+written.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | open checks |
 |---|---|---|---|---|
 | `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 27 checks passed with the lock compared (run 39) | none |
-| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.0% after the clock tree | none on this floorplan (run 40 in its ECO) | routing, slack (listed) |
-| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | none on this floorplan (run 41 routed, no GDS) | slack, electrical, drc, levels (listed) |
+| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.3% | **PASS**, 28 checks passed with the lock compared (run 42) | none |
+| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | FAIL (run 43) | electrical, slack, clocks, lvs, macros, ir, levels (listed) |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -63,13 +74,15 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | plain channels and uncovered core | at most 12 um | 10.8 um widest | `check_floorplan_otdr_top` on run 38 |
 | setup, tone | 0 or better | +19.1 ps | sign-off, SS, run 39 |
 | hold, tone | 0 or better | +6.6 ps | sign-off, run 39 |
-| setup and hold, combiner | 0 or better | not measured (no routed layout) | run 40 |
-| setup and hold, top | 0 or better | not signed off; the flow reads hold +16.2 ps at FF, axi_clk -34.9 ps in a two-corner session | flow, run 41 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.60%; combiner and top not measured | sign-off, run 39 |
-| clock slew at TT | at most 60 ps | tone 39.6 ps | sign-off, run 39 |
+| setup, combiner | 0 or better | +7.8 ps | sign-off, SS, run 42 |
+| hold, combiner | 0 or better | +15.0 ps | sign-off, FF, run 42 |
+| setup and hold, top | 0 or better | setup -66.9 ps, hold -6.2 ps | sign-off, run 43 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.60%, combiner 0.77%; top not measured | sign-off, runs 39 and 42 |
+| clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps; top 82.1 ps on one pin | sign-off, runs 39, 42 and 43 |
+| clock skew, combiner | none set | 30.9 ps (one tree: 282 to 388 ps of arrivals at SS) | sign-off, run 42 |
 | SLVT share | at most 25% | 0% in the tone and the top | `check_targets_slvt` on runs 36 and 38 |
 | M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `check_targets_reserved_m6` on run 38 |
-| coverage, mutants | 90%; 85% all, 70% control | passed | sign-off, run 39 |
+| coverage, mutants | 90%; 85% all, 70% control | passed | sign-off, runs 39 and 42 |
 | flat timing | met at SS and FF in both modes | not measured on this floorplan | none |
 
 The locked sign-off limits are in `signoff/*.limits.toml`. They add the
@@ -93,18 +106,20 @@ and its slacks still from the first floorplan. The integration notes are in
   fails any uncovered core region wider than 12 um and a die over the goal
   (it fails run 35's layout twice).
 - `otdr_tone` signed off at its new shape, rebuilt from an empty build
-  folder with this round's flow (run 39).
+  folder (run 39).
+- `otdr_combiner` signed off on the second floorplan (run 42), and rebuilt
+  from an empty build folder to the same final database. Its clock tree is
+  one tree for each register column; the registers' arrivals at SS spread
+  over 297 to 327 ps on placement parasitics where one tree gave 282 to 388
+  ps, its route had no overflow and no router violation, and the setup miss
+  from `rst_n` (run 34) and the M4 shorts at the SRAMs' edges (runs 34 and
+  40) are gone at their causes. Scan shift passes on its final netlist.
 - Both sample stations kept in the netlist.
 - Hold repair: every hold repair may use the kit's delay cells, and before
-  the routed ECO none may break setup. The combiner's tree step went from
-  2,888 hold buffers that could not be legalized to 530 cells, and the
-  cause of the combiner's old `rst_n` setup miss (run 34, -11.6 ps) was a
-  hold buffer on `rst_n` ahead of its whole reset tree, which the repair may
-  no longer insert.
+  the routed ECO none may break setup.
 - The routed ECO routes changed clock nets before its signal repair, and at
   the top estimates every net again after its buffers move off the
-  partitions. On the early top of run 41 it ends with hold met at FF
-  (+16.2 ps in the flow's reading; run 38: -8.2 ps).
+  partitions.
 - Hand-off: `make handoff` writes every view with a manifest and `make
   check-handoff` loads them back (tested on the first floorplan's runs; the
   top's timing view agrees with flat timing inside the top and is up to
@@ -115,18 +130,18 @@ and its slacks still from the first floorplan. The integration notes are in
 
 ### Open
 
-- The combiner's routed layout: with its mean channel at 0.56 of the width
-  beside the macros its first global route leaves 17 overflows (790 at
-  0.44), but its detailed route ends with 9 violations at the SRAMs' pin
-  edges and setup -96.9 ps, partly from delay cells that the route step's
-  hold repair put on setup paths judged on global-route parasitics (run 40).
-  Its ECO had not ended when this round closed.
-- The combiner's ECO, GDS and sign-off, then the top's GDS and sign-off,
-  flat timing, the bus plan's slacks, the hand-off, `make signoff` from a
-  clean clone and the release on the second floorplan.
+- The top's sign-off on the second floorplan (run 43 failed; run 44 and the
+  clean `make signoff` were running). Known causes: the routed ECO's last
+  repair judges new and moved nets on placement estimates, which fall short
+  of their routed wires, so 63 pins end over the slew limit on extracted
+  wires; the `axi_clk` write-decode path to `s_axi_bresp[1]` misses setup
+  by 66.9 ps in the sign-off's one-corner reading; two hold endpoints at FF
+  and one scan input in shift miss by 5 to 6 ps.
 - The top's clock branches: their wires lie partly on M4, so the routed ECO
-  still upsizes eight branch drivers (84 to 236 ps of load slew at SS) after
-  the tree's balance (run 41).
+  still upsizes ten branch drivers (118 to 186 ps of load slew at SS) after
+  the tree's balance (run 43).
+- Flat timing, the bus plan's slacks, the hand-off, `make signoff` from a
+  clean clone to its end and the release on the second floorplan.
 - The top's global route uses the plain router: the resistance-aware mode
   stopped the route with a heap underflow in the router (GRT-0183).
 - No mode of the constraints has `test_mode` at 1 with `scan_en` at 0, so the
@@ -154,6 +169,7 @@ numpy runs the model, and pytest its tests.
 | `make check-floorplan-otdr_tone` (and the other levels) | the floorplan and scan target check on a placed level |
 | `make handoff`, `make check-handoff` | the hand-off views of every level with their manifest in `build/handoff`, and the check that loads them back |
 | `make latency`, `make latency-netlist` | the bench that measures the fixed bus latencies at the registers, on the RTL and on the final netlists |
+| `make image-routed-otdr_combiner`, `make image-routed-otdr_top` | the final layout pictures in `doc/images` |
 | `make port-table` | the top's port table of the integration notes, from the final database |
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
