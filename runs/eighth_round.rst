@@ -144,3 +144,53 @@ least setup (+103.7 and +110.5 ps).
 
 The top was then built again from its floorplan on run 42's final views
 (run 44).
+
+Top on the final views (run 44)
+-------------------------------
+
+Built again from its floorplan on the final views of runs 39 and 42, the top
+read setup -63.0 ps after its route (sample input ports into the west strip's
+registers), which the ECO's threshold swaps brought to +10.9 ps; the ECO
+upsized the clock branch drivers again, rerouted 1,798 nets and ended with no
+router marker, setup -16.8 ps (``axi_clk``, two-corner session) and hold
++3.1 ps at FF. The clean ``make signoff`` routed the same inputs to the same
+DEF. Its full sign-off run (lock compared) failed:
+
+==============  ===========================================================
+check           finding
+==============  ===========================================================
+slack           setup +26.9 ps at SS; hold -4.4 ps at FF on one endpoint
+                (``period[2]`` to ``u_sequencer.period_count[3]``) and
+                -9.2 ps at SS in shift on one scan input (``scan_in[7]`` to
+                ``u_axi.write_data[1]``)
+electrical      38 pins over the slew limit at SS, up to 570 ps, the same
+                cause as in run 43
+clocks          4 pins at up to 63.3 ps of slew at TT; port skew 51.2 ps at
+                SS on the sample port registers (limit 50)
+ir              VDD 8.32% (58.3 mV) in the west strip, under 0.8% everywhere
+                else; VSS passes; cause not isolated
+drc             M6.S.2 as in run 43 (48 markers); no M6.S.1 marker in the
+                windows drawn
+lvs, macros,    passed
+levels
+record          the recorded figures are run 35's, on the first floorplan
+==============  ===========================================================
+
+Flat timing of run 44 with runs 39 and 42 (``make flat-timing`` in the same
+clone, on the sign-off runs' exports):
+
+=====  ======  ==============  =============
+mode   corner  setup WNS (ps)  hold WNS (ps)
+=====  ======  ==============  =============
+func   SS      +13.9           -19.6
+func   FF      +355.1          -6.5
+shift  SS      +950.1          -10.1
+shift  FF      +976.2          -2.8
+=====  ======  ==============  =============
+
+The hold misses are ``scan_in[7]`` into a scan input of the register block
+(-19.6 ps at SS in the functional constraints, the path that sign-off finds
+in shift), the configuration bus into the combiner's ``noise_recip``
+registers at FF (-6.5 ps, 141.9 ps in all, where the combiner's view reads
+them as met) and ``result.tone3`` at FF (-2.8 ps). Every bus segment meets
+setup at SS, the least ``sample.pins`` (+96.3 ps).

@@ -66,6 +66,7 @@ run  level     change                        synth   stage  WNS     TNS      hol
 41   top       early views, plain router     5,393   8_eco  -34.9   -3,245   +16.2  0         0    --         --
 42   combiner  tree a column, M5 reserve     12,324  8_eco  +7.8    0        +15.0  0         0    2,127.8    57.3
 43   top       early views, final in ECO     5,388   8_eco  -66.9   -116.3   -6.2   0         47   1,259.0    --
+44   top       final views from floorplan    5,388   8_eco  +26.9   0        -9.2   0         0    1,243.1    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the
@@ -100,6 +101,12 @@ full sign-off run with the lock compared: it failed (record
 ``eighth_round``). Its DRC column is the router's count of markers after the
 ECO, all spacing of clock nets with a double-spacing rule to the rails, which
 sign-off's routing check holds to the LEF's spacing and passed.
+
+Run 44 is the same top built again from its floorplan on the final views of
+runs 39 and 42, at commit a31ab9c with the committed settings (6 threads),
+judged by a full sign-off run with the lock compared: it failed (record
+``eighth_round``). The clean ``make signoff`` of the same inputs routed the
+top to the same DEF.
 
 Overflow was 0 on every layer wherever it was read, except in runs 37 and 40. The overflow report of
 run 2 was lost to a fault in the flow's report step, which has since been

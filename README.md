@@ -36,29 +36,31 @@ plan calls for.
 **`otdr_tone` (run 39) and `otdr_combiner` (run 42) are signed off (SIGNOFF
 PASS, with the lock compared).** A `make signoff` from a clean clone of
 commit 9feafd9 in an empty build folder, started 2026-12-25 06:33 UTC and
-fast-forwarded during its run to commit a31ab9c (which changes only the
-top's power sources file and documents, none of the build's inputs), rebuilt
-the combiner to a final database identical byte for byte to run 42's and
-signed it off again (28 checks). That run was still building the tone and the
-top when this state was written; it is not a result here.
+fast-forwarded during its run to commits a31ab9c and a27d7d4 (which change
+only the top's power sources file, the pending list and documents, none of
+the build's inputs), rebuilt the combiner to a final database identical
+byte for byte to run 42's and signed it off again (28 checks), and rebuilt
+the tone to the same DEF and netlist as run 39 and the top to the same routed
+DEF as run 44. It was in the top's sign-off run when this state was written;
+its verdicts for the tone and the top, its hand-off and project checks are
+not results here.
 
-The top has no passing sign-off run. Run 43 was placed, clocked and routed
-on combiner views written from the combiner's clock-tree database, and only
-its ECO read the final views; its sign-off run failed on the top's own
-slew (63 pins up to 585 ps at SS, limit 320 ps) and slack (setup -66.9 ps on
-one `axi_clk` endpoint, hold -6.2 ps at FF on two), one clock pin's slew
-(82.1 ps at TT), six shorts at the combiner's pins in the merged GDS and the
-combiner's LEF check, because the combiner's final abstract differs from the
-one the top was routed against, and the drop check, whose power sources
-were still the first floorplan's bumps (now replaced). Run 44, the top from
-its floorplan on the final views, was in its ECO when this state was
-written.
+The top has no passing sign-off run. Run 44, the top from its floorplan on
+the final views of runs 39 and 42, meets setup and passes LVS, the macro
+views and the levels check, but its full sign-off run (lock compared) fails
+on slew (38 pins up to 570 ps at SS, limit 320 ps, most of them inputs of the
+ECO's wire buffers), hold (-4.4 ps at FF on one endpoint, -9.2 ps in shift on
+one scan input), clock slew at TT (63.3 ps on 4 pins) and port skew (51.2 ps,
+limit 50), VDD drop in the west strip (8.32%, limit 2%; under 0.8% elsewhere)
+and the record of its figures, with DRC as given in `signoff/pending`.
+Run 43, the top routed on early combiner views, also had shorts at the
+combiner's pins; they are gone in run 44.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | open checks |
 |---|---|---|---|---|
 | `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 27 checks passed with the lock compared (run 39) | none |
 | `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.3% | **PASS**, 28 checks passed with the lock compared (run 42) | none |
-| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | FAIL (run 43) | electrical, slack, clocks, lvs, macros, ir, levels (listed) |
+| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | FAIL (run 44) | electrical, slack, clocks, ir, drc, record (listed) |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -76,14 +78,14 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | hold, tone | 0 or better | +6.6 ps | sign-off, run 39 |
 | setup, combiner | 0 or better | +7.8 ps | sign-off, SS, run 42 |
 | hold, combiner | 0 or better | +15.0 ps | sign-off, FF, run 42 |
-| setup and hold, top | 0 or better | setup -66.9 ps, hold -6.2 ps | sign-off, run 43 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.60%, combiner 0.77%; top not measured | sign-off, runs 39 and 42 |
-| clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps; top 82.1 ps on one pin | sign-off, runs 39, 42 and 43 |
+| setup and hold, top | 0 or better | setup met, hold -4.4 ps at FF, -9.2 ps in shift | sign-off, run 44 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.60%, combiner 0.77%; top VDD 8.32% in the west strip | sign-off, runs 39, 42 and 44 |
+| clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps; top 63.3 ps on 4 pins | sign-off, runs 39, 42 and 44 |
 | clock skew, combiner | none set | 30.9 ps (one tree: 282 to 388 ps of arrivals at SS) | sign-off, run 42 |
 | SLVT share | at most 25% | 0% in the tone and the top | `check_targets_slvt` on runs 36 and 38 |
 | M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `check_targets_reserved_m6` on run 38 |
 | coverage, mutants | 90%; 85% all, 70% control | passed | sign-off, runs 39 and 42 |
-| flat timing | met at SS and FF in both modes | not measured on this floorplan | none |
+| flat timing | met at SS and FF in both modes | func setup +13.9 ps at SS; hold -19.6 ps at SS (a scan input), -6.5 ps at FF (configuration into the combiner), shift -10.1 ps | `make flat-timing` on runs 39, 42 and 44 |
 
 The locked sign-off limits are in `signoff/*.limits.toml`. They add the
 specification's SRAM power (5 and 2 mW) to the 2.8 mW that the kit's model of
@@ -130,18 +132,19 @@ and its slacks still from the first floorplan. The integration notes are in
 
 ### Open
 
-- The top's sign-off on the second floorplan (run 43 failed; run 44 and the
-  clean `make signoff` were running). Known causes: the routed ECO's last
+- The top's sign-off (run 44 fails). Known causes: the routed ECO's last
   repair judges new and moved nets on placement estimates, which fall short
-  of their routed wires, so 63 pins end over the slew limit on extracted
-  wires; the `axi_clk` write-decode path to `s_axi_bresp[1]` misses setup
-  by 66.9 ps in the sign-off's one-corner reading; two hold endpoints at FF
-  and one scan input in shift miss by 5 to 6 ps.
+  of their routed wires, so 38 pins end over the slew limit on extracted
+  wires; one hold endpoint at FF and one scan input in shift miss by 4 to 9
+  ps; the west strip's VDD drops 8.32% (cause not isolated); M6 spacing at
+  the tones' west edges, where the top's M6 pieces stop 0.1 um short of a
+  partition and a via pad onto a tone's strap reaches 78 nm past its edge.
 - The top's clock branches: their wires lie partly on M4, so the routed ECO
-  still upsizes ten branch drivers (118 to 186 ps of load slew at SS) after
-  the tree's balance (run 43).
-- Flat timing, the bus plan's slacks, the hand-off, `make signoff` from a
-  clean clone to its end and the release on the second floorplan.
+  still upsizes the branch drivers after the tree's balance, and the sample
+  port registers' skew ends 1.2 ps over its limit.
+- Flat timing on the final top, the bus plan's slacks, the hand-off, `make
+  signoff` from a clean clone to its end and the release on the second
+  floorplan.
 - The top's global route uses the plain router: the resistance-aware mode
   stopped the route with a heap underflow in the router (GRT-0183).
 - No mode of the constraints has `test_mode` at 1 with `scan_en` at 0, so the
