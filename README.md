@@ -39,11 +39,11 @@ commit 9feafd9 in an empty build folder, started 2026-12-25 06:33 UTC and
 fast-forwarded during its run to commits a31ab9c and a27d7d4 (which change
 only the top's power sources file, the pending list and documents, none of
 the build's inputs), rebuilt the combiner to a final database identical
-byte for byte to run 42's and signed it off again (28 checks), and rebuilt
-the tone to the same DEF and netlist as run 39 and the top to the same routed
-DEF as run 44. It was in the top's sign-off run when this state was written;
-its verdicts for the tone and the top, its hand-off and project checks are
-not results here.
+byte for byte to run 42's and signed it off again (28 checks), rebuilt the
+tone to the same DEF and netlist as run 39 and signed it off again (27
+checks), and routed the top to the same DEF as run 44. It was in the top's
+sign-off run when this state was written; its verdict for the top, its
+hand-off and project checks and its run time are not results here.
 
 The top has no passing sign-off run. Run 44, the top from its floorplan on
 the final views of runs 39 and 42, meets setup and passes LVS, the macro
