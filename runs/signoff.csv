@@ -32,16 +32,16 @@ otdr_tone,wire_length_um,147334
 otdr_top,bench_bin_cycles,8
 otdr_top,bench_marker_latency,36
 otdr_top,bench_missed_bins,0
-otdr_top,cell_area_um2,1215.11
+otdr_top,cell_area_um2,1230.58
 otdr_top,core_area_um2,68181.3
 otdr_top,die_area_um2,69384.7
 otdr_top,excepted_endpoints,49
 otdr_top,exceptions,14
-otdr_top,hold_slack_ns,0.017217
+otdr_top,hold_slack_ns,0.017222
 otdr_top,max_delays_ns,1
 otdr_top,period_ns,1
-otdr_top,power_mw,107.734
-otdr_top,setup_slack_ns,-0.012898
+otdr_top,power_mw,107.758
+otdr_top,setup_slack_ns,0.031084
 otdr_top,synth_cells,5388
 otdr_top,timed_endpoints,6985
-otdr_top,wire_length_um,160356
+otdr_top,wire_length_um,163990
