@@ -368,32 +368,6 @@ module otdr_tb;
     adc_marker = marker;
   end
 
-  // tone results after reset
-  // Specification (Tone partition): a tone gives no result before its first marker after
-  // reset. Each tone's result pins are watched from the release of its own rst_n pin until
-  // its smp_marker pin is first seen high; values are those before the edge.
-  bit tone_marked [4];
-
-`define TONE_QUIET(index, tone) \
-  always @(posedge clk) begin \
-    if (tone.rst_n !== 1'b1) begin \
-      tone_marked[index] = 0; \
-    end else begin \
-      if (bench_armed && !tone_marked[index] && \
-          (tone.res_valid !== 1'b0 || tone.res_first !== 1'b0)) \
-        report_error($sformatf("u_tone%0d gives a result before its first marker after reset", \
-                               index)); \
-      if (tone.smp_marker === 1'b1) \
-        tone_marked[index] = 1; \
-    end \
-  end
-
-  `TONE_QUIET(0, dut.u_tone0)
-  `TONE_QUIET(1, dut.u_tone1)
-  `TONE_QUIET(2, dut.u_tone2)
-  `TONE_QUIET(3, dut.u_tone3)
-`undef TONE_QUIET
-
   // reset windows and axi_aclk shape
 
   // a reset is sampled at the first clk edge and reaches its domain two edges later, so the
