@@ -10,6 +10,15 @@ and 8 ps hold uncertainty, 5% derates and 10% on the SRAMs. Figures through
 the SRAMs rest on their typical-only view and are estimates. Overflow is the
 total from a global route (M2 to M6, M7 at the top).
 
+Runs 46 to 49 are the tenth round (record ``tenth_round``). Run 46 is the top
+built from its clock tree on in the clean clone of the closing rounds at commit
+73f50fd, judged by a full sign-off run with ``--record``. Runs 47 to 49 are one
+``make signoff`` in a clean clone of commit 73f50fd in an empty build folder,
+fast-forwarded before the top's sign-off to commit f06669c, which changes only
+the pending list and the figures record; the combiner's final database equals
+run 42's byte for byte, the tone's DEF and netlist equal run 39's, and the
+top's DEF and netlist equal run 46's.
+
 Run 45 is the top of the ninth round (record ``ninth_round``), built from its
 power grid on in the clean clone of the closing rounds at the flow of commit
 06381b6 on the partitions of runs 39 and 42, and judged by a full sign-off run
@@ -73,6 +82,10 @@ run  level     change                        synth   stage  WNS     TNS      hol
 43   top       early views, final in ECO     5,388   8_eco  -66.9   -116.3   -6.2   0         47   1,259.0    --
 44   top       final views from floorplan    5,388   8_eco  +26.9   0        -9.2   0         0    1,243.1    --
 45   top       trunks, straps, final repair  5,388   8_eco  -12.9   -81.5    +17.2  0         0    1,215.1    --
+46   top       last session at SS, 240 ps    5,388   8_eco  +31.1   0        +17.2  0         0    1,230.6    --
+47   combiner  clean rebuild, 73f50fd        12,324  8_eco  +7.8    0        +15.0  0         0    2,127.8    57.3
+48   tone      clean rebuild, 73f50fd        39,460  8_eco  +19.1   0        +6.6   0         0    6,061.7    57.0
+49   top       clean rebuild, 73f50fd        5,388   8_eco  +31.1   0        +17.2  0         0    1,230.6    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the
