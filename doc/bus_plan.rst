@@ -145,34 +145,35 @@ tones shares its trunk, so its repeaters are counted in both rows. The bits
 are the nets at the segment's partition pins, or at its start registers for
 ``sample.pins`` and ``sample.station``.
 
-The counts and wire lengths (um) below are those of the routed top of run 45
-(``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
-flat-timing``, 2026-12-25), after the clock tree, routing, the ECO and the
-repair on the final wires, in the second floorplan. Which stage added each
+The counts and wire lengths (um) below are those of the routed top of run 49,
+the clean rebuild (``build/otdr_top/8_eco.odb``, read by
+``scripts/bus_layers.tcl`` in ``make flat-timing``, 2026-12-25), after the
+clock tree, routing, the ECO and the repair on the final wires, in the second
+floorplan. Which stage added each
 repeater, and which are hold buffers, was not counted.
 
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 sample.pins             41    123        3      0.0  128.2   321.0   66.7    15.9    50.0    0.0    581.8    66.3
-sample.station          40    180        4      0.0  480.4   1818.5  670.3   2352.5  2874.2  147.9  8343.7   190.5
-sample.tone0            41    54         3      0.0  90.5    804.1   201.6   889.7   20.8    35.9   2042.7   75.2
-sample.tone1            41    53         2      0.0  89.6    783.5   197.8   887.8   20.8    35.9   2015.4   75.2
-sample.tone2            41    115        5      0.0  1553.3  1108.1  2348.3  589.3   1589.8  155.0  7343.8   148.3
-sample.tone3            41    119        5      0.0  1553.2  1136.1  2354.1  589.3   1589.8  155.0  7377.5   148.3
+sample.station          40    185        7      0.0  619.2   2109.3  695.6   2275.5  2745.7  142.6  8587.9   192.1
+sample.tone0            41    54         3      0.0  96.9    806.5   191.6   879.8   23.7    41.6   2040.1   75.2
+sample.tone1            41    53         2      0.0  94.3    782.6   191.7   881.3   23.7    41.6   2015.1   75.2
+sample.tone2            41    115        5      0.0  1525.2  1108.0  2357.6  590.2   1608.4  155.0  7344.6   148.3
+sample.tone3            41    119        5      0.0  1525.1  1136.0  2363.4  590.2   1608.4  155.0  7378.3   148.3
 result.tone0            82    6          1      0.0  71.5    269.9   180.7   49.2    0.5     0.0    571.8    13.3
 result.combiner0        82    82         1      0.0  297.9   588.6   451.7   40.7    0.0     0.0    1378.9   21.8
 result.tone1            82    0          0      0.0  88.6    365.5   217.4   3.8     0.4     0.0    675.8    22.5
-result.combiner1        82    89         2      0.0  392.0   1564.9  290.7   12.7    0.0     0.0    2260.3   60.2
-result.tone2            82    11         5      0.0  384.4   486.8   331.9   13.7    144.5   15.0   1376.2   201.5
-result.combiner2        82    348        7      0.0  2870.3  3222.9  4253.5  2421.0  5246.6  376.9  18391.2  230.8
-result.tone3            82    9          5      0.0  331.0   433.9   201.6   15.9    139.5   0.0    1122.0   182.9
-result.combiner3        82    363        7      0.0  2924.7  3843.4  3982.1  1580.6  5647.4  332.3  18310.5  233.1
-configuration.combiner  155   165        3      0.0  727.3   1708.5  742.8   429.0   15.4    0.0    3622.9   75.6
-configuration.tone0     60    62         3      0.0  415.5   363.6   888.4   61.6    82.0    0.0    1811.1   62.2
-configuration.tone1     60    60         1      0.0  619.3   435.5   593.0   52.7    190.8   0.0    1891.2   63.3
-configuration.tone2     60    134        4      0.0  3392.0  422.8   4077.9  88.2    309.6   0.0    8290.4   111.9
-configuration.tone3     60    136        4      0.0  4456.8  446.0   3025.0  32.0    242.5   0.0    8202.3   126.0
+result.combiner1        82    89         2      0.0  390.0   1564.5  292.7   12.7    0.0     0.0    2259.8   60.2
+result.tone2            82    11         5      0.0  384.4   486.3   334.6   14.2    141.7   16.6   1377.9   202.7
+result.combiner2        82    363        8      0.0  3386.1  3662.7  5424.3  2894.8  3610.2  643.8  19621.9  234.2
+result.tone3            82    14         7      0.0  213.5   605.2   207.4   50.7    267.4   0.0    1344.2   84.3
+result.combiner3        82    396        8      0.0  3364.4  4484.3  4238.9  2173.7  4986.6  353.5  19601.3  233.3
+configuration.combiner  155   165        3      0.0  727.0   1708.6  743.1   428.9   15.4    0.0    3623.0   75.6
+configuration.tone0     60    62         3      0.0  416.7   364.2   889.8   60.5    81.8    0.4    1813.4   62.2
+configuration.tone1     60    60         1      0.0  619.6   435.5   592.7   52.4    190.8   0.0    1891.0   63.3
+configuration.tone2     60    134        4      0.0  3390.3  422.6   4077.7  88.3    311.5   0.0    8290.4   111.9
+configuration.tone3     60    136        4      0.0  4457.4  446.3   3024.4  31.7    242.5   0.0    8202.3   126.0
 trace.request           12    23         2      0.0  70.7    91.5    633.9   44.8    234.0   1.0    1075.8   85.0
 trace.answer            33    0          0      0.0  165.2   19.1    893.3   61.6    595.5   0.0    1734.6   64.9
 status.shots            17    0          0      0.0  84.8    38.7    389.3   28.3    0.0     0.0    541.1    40.2
@@ -199,38 +200,38 @@ hierarchy with the parasitics that the sign-off command extracts from each
 level (``make flat-timing``), in the functional mode. Setup is at SS, hold at
 SS and at FF, in ps.
 
-The figures are from ``make flat-timing`` on the sign-off exports of run 45
-(the top) with runs 39 and 42 (the partitions), made on 2026-12-25 at commit
-06381b6; the record Flat timing gives the whole run. Every segment meets setup
-at SS and hold at SS and FF. The one setup miss of the whole design (-12.9 ps
-at SS) lies inside the top's register block and on no segment. The scan hops
+The figures are from ``make flat-timing`` on the sign-off exports of the
+clean rebuild, runs 47 to 49 (2026-12-25); the record Flat timing gives the
+whole run. Every segment meets setup at SS and hold at SS and FF, and so does
+the whole design (setup +13.9 ps at SS, hold +12.2 ps at FF). The scan hops
 between the partitions are not timed for setup in the functional mode. The
 tone's one budget set holds in all four placements: the segments into and out
-of ``u_tone0`` to ``u_tone3`` are the four placements' slacks.
+of ``u_tone0`` to ``u_tone3`` are the four placements' slacks (specification,
+Port budgets).
 
 ==========================  ================  ================  ================
 segment                     setup SS          hold SS           hold FF
 ==========================  ================  ================  ================
-``sample.pins``             +224.9            +93.7             +53.7
-``sample.station``          +589.7            +87.7             +48.0
-``sample.tone0``            +443.9            +182.2            +58.0
-``sample.tone1``            +434.9            +194.1            +65.7
-``sample.tone2``            +277.5            +281.9            +108.9
-``sample.tone3``            +273.3            +289.2            +110.2
-``result.tone0``            +581.2            +52.2             +27.1
-``result.combiner0``        +571.7            +124.7            +26.3
-``result.tone1``            +563.5            +58.6             +33.3
-``result.combiner1``        +549.6            +116.5            +22.8
-``result.tone2``            +365.6            +57.9             +31.5
-``result.combiner2``        +292.3            +168.8            +44.5
-``result.tone3``            +359.5            +47.8             +22.4
-``result.combiner3``        +285.5            +202.9            +64.8
-``configuration.combiner``  +381.3            +131.8            +14.7
-``configuration.tone0``     +447.1            +110.5            +13.2
-``configuration.tone1``     +423.9            +116.5            +17.3
-``configuration.tone2``     +306.1            +228.0            +72.4
-``configuration.tone3``     +284.8            +218.6            +65.5
-``trace.request``           +424.6            +249.3            +65.3
-``trace.answer``            +446.0            +142.3            +74.8
-``status.shots``            +404.3            +170.0            +94.1
+``sample.pins``             +224.7            +96.5             +54.7
+``sample.station``          +550.5            +85.1             +46.2
+``sample.tone0``            +441.8            +180.2            +57.3
+``sample.tone1``            +433.7            +192.8            +64.9
+``sample.tone2``            +267.2            +283.0            +112.1
+``sample.tone3``            +269.1            +285.0            +108.2
+``result.tone0``            +580.3            +50.7             +26.4
+``result.combiner0``        +569.2            +125.5            +26.8
+``result.tone1``            +564.6            +57.1             +32.9
+``result.combiner1``        +544.8            +119.3            +24.3
+``result.tone2``            +368.2            +55.0             +29.4
+``result.combiner2``        +288.1            +169.7            +45.1
+``result.tone3``            +260.9            +51.0             +25.0
+``result.combiner3``        +327.7            +206.3            +66.7
+``configuration.combiner``  +380.5            +132.5            +15.1
+``configuration.tone0``     +442.7            +109.5            +12.5
+``configuration.tone1``     +421.3            +115.3            +16.2
+``configuration.tone2``     +301.8            +231.1            +74.6
+``configuration.tone3``     +289.4            +220.1            +64.9
+``trace.request``           +421.7            +254.0            +68.1
+``trace.answer``            +448.7            +139.2            +72.6
+``status.shots``            +404.6            +169.6            +92.0
 ==========================  ================  ================  ================

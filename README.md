@@ -12,90 +12,90 @@ and reads the 1,024-bin trace over AXI4-Lite on the north edge.
 
 ![routed top](doc/images/otdr_top_routed.png)
 
-The routed top of run 45, 2026-12-25 (373.5 x 185.8 um): the combiner at the
-west over both tone rows, the four tones in two rows and two columns, the
-bottom row mirrored, with the strips and channels between them. The pink
-stripes are the partitions' reserved M6 bands, one across each tone and two
-across the combiner. The combiner's own final layout (run 42) is in
+The routed top of run 49, the clean rebuild of 2026-12-25 (373.5 x 185.8 um):
+the combiner at the west over both tone rows, the four tones in two rows and
+two columns, the bottom row mirrored, with the strips and channels between
+them. The pink stripes are the partitions' reserved M6 bands, one across each
+tone and two across the combiner. The combiner's own final layout is in
 `doc/images/otdr_combiner_routed.png`.
 
 ## State
 
-This is the ninth round, on the second floorplan (69,385 um2 at 2.01:1,
+This is the tenth round, on the second floorplan (69,385 um2 at 2.01:1,
 every region of the top's core outside a partition a strip or channel of
-10.8 um). It read the top's misses of run 44 to their causes and changed the
-top's power grid, clock tree and routed repair (record
-`runs/ninth_round.rst`). The figures below name their runs: run 39 is the
-tone of `make signoff` in a clean clone of commit 445ae02 (2026-12-24); run
-42 is the combiner built from its clock tree on in a clone of the working
-tree at commit 2f8ce2a (2026-12-25); run 45 is the top built from its power
-grid on at commit 06381b6 (2026-12-25) in the clean clone described below.
-RTL freeze is at 609d4f0; the one RTL change since is the keep attribute on
-the sample stations' registers, which the bus plan calls for.
+10.8 um). It ran the top's last repair session in its committed form (run
+46) and then rebuilt every level from an empty build folder (record
+`runs/tenth_round.rst`).
 
-**`otdr_tone` (run 39) and `otdr_combiner` (run 42) are signed off (SIGNOFF
-PASS, with the lock compared).** A `make signoff` from a clean clone of
-commit 9feafd9 in an empty build folder, started 2026-12-25 06:33 UTC and
-fast-forwarded during its run to commits that change only the top's power
-sources file, the pending list and documents, rebuilt the combiner to a
-final database identical byte for byte to run 42's and the tone to the same
-DEF and netlist as run 39, and signed both off again. The same clone,
-fast-forwarded to commit 49f766e, signed both off again (28 and 27 checks,
-SIGNOFF PASS) with their stages unchanged, and then built the top of run 45
-(its stages from the power grid on ran at commits 49f766e to 06381b6, each
-with the content that its input record names). That `make signoff` was
-stopped while the top's ECO ran; the top's sign-off with `--record`, the
-hand-off and the project's checks were then run by hand in the clone at
-06381b6: the hand-off (`make handoff`) and every project check passed
-(scan shift at every level, the four-state reset check, `check-targets`,
-flat timing, the bus-layer check, latency on the RTL and on the final
-netlists, `check-handoff`, and each check's refusal of a bad input). No clean
-`make signoff` of this commit has run to its end.
+**Every figure below comes from one `make signoff` in a clean clone of
+commit 73f50fd in an empty build folder** (runs 47 to 49, started
+2026-12-25 15:27 UTC, ended 20:41 UTC after 5 h 13 min, exit 0), unless it
+names another run. At 18:48 UTC,
+while the top's ECO ran, the clone was fast-forwarded to commit f06669c,
+which changes only the pending list and the figures record
+(`runs/signoff.csv`, written by run 46's sign-off with `--record`), so that
+the top's sign-off compared the right rows; no stage's inputs changed. The
+release bars (`signoff run signoff/NAME.toml --release`) were then run on
+each level of that build (record `runs/release.rst`, manifest
+`runs/release_manifest.tsv`).
 
-The top has no passing sign-off run. Run 45 passes LVS, DRC, the drop check
-(1.09%), the clock checks (41.4 ps of clock slew at TT, 23.1 ps of port skew),
-hold in every mode and corner (+17.2 ps), the macro views and levels, and its
-figures are recorded in `runs/signoff.csv`; its run printed the drop, DRC,
-clock and record checks as failed only because their pending rows of run 44
-were still listed, and those rows are now removed. It misses two checks, as
-given in `signoff/pending`:
-setup by 12.9 ps at SS on 13 register-block endpoints in `axi_clk` (81.5 ps
-in all), and slew on 20 pins at SS, up to 517 ps, on result-bus nets that the
-ECO's repair buffered across `u_tone1` and that the router joins along the
-die's south edge on 139 um of M2.
+**`otdr_tone` (run 48) and `otdr_combiner` (run 47) are signed off (SIGNOFF
+PASS, with the lock compared).** The combiner also passes the release bars.
+The tone fails them on one check: at a release only the design's own bench
+counts for mutants, which is the top's bench, and it catches 13 of the 20
+control mutants of the tone (65%, at least 70%); with the tone's extra
+bench as well (80%), the ordinary sign-off passes. The combiner's final database is
+identical byte for byte to run 42's, and the tone's DEF and netlist equal run
+39's.
+
+**`otdr_top` (run 49) is not signed off: SIGNOFF OPEN on one check.** Its
+layout equals run 46's (same DEF and netlist). It passes setup (+31.1 ps at
+SS), hold (+17.2 ps at FF), LVS, DRC, the drop check (1.09%), clock slew
+(41.3 ps at TT) and port skew (22.1 ps), and 29 checks in all. It misses
+the slew limit on 9 pins at SS, up to 436 ps (`signoff/pending`): the
+inputs of ECO wire buffers at channel `a` on result-bus nets from the far
+tones' stations to the combiner, which run through the strip between the
+tone rows with 124 to 228 um of their wire on M2 to M4. Its release run
+fails on that check and on the tone's failed release report.
+
+Flat timing of the whole hierarchy (`make flat-timing` on runs 47 to 49)
+meets setup at SS (+13.9 ps) and hold at SS and FF (+32.6 and +12.2 ps) in
+the functional mode, and both in shift mode; every bus segment meets setup
+and hold. The hand-off views, the project's checks and the latency bench on
+the final netlists passed in the same `make signoff`.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | open checks |
 |---|---|---|---|---|
-| `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 27 checks passed with the lock compared (run 39) | none |
-| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.3% | **PASS**, 28 checks passed with the lock compared (run 42) | none |
-| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | FAIL (run 45) | slack (setup at SS), electrical (slew), both listed |
+| `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 27 checks, lock compared (run 48); release bars: mutants, 65% of control by the top's bench | none in sign-off; mutants at a release |
+| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.3% | **PASS**, 28 checks, lock compared; release bars passed (run 47) | none |
+| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | OPEN, 29 checks passed (run 49) | electrical (slew on 9 pins), listed |
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, cycles per bin | at most 8 | 8 | bench `workload` |
-| window bins missed | 0 | 0 | bench `workload` |
-| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot | bench `latency` |
-| ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone | `make latency` on the RTL |
-| tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together | `make latency` on the RTL |
-| die area | at most 72,000 um2 | 69,385 um2 | sign-off, run 45 |
-| width over height | about 2 | 2.01 | sign-off, run 45 |
-| plain channels and uncovered core | at most 12 um | 10.8 um widest | `check_floorplan_otdr_top` on run 38 |
-| setup, tone | 0 or better | +19.1 ps | sign-off, SS, run 39 |
-| hold, tone | 0 or better | +6.6 ps | sign-off, run 39 |
-| setup, combiner | 0 or better | +7.8 ps | sign-off, SS, run 42 |
-| hold, combiner | 0 or better | +15.0 ps | sign-off, FF, run 42 |
-| setup and hold, top | 0 or better | setup -12.9 ps at SS (13 endpoints), hold +17.2 ps | sign-off, run 45 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.60%, combiner 0.77%, top 1.09% | sign-off, runs 39, 42 and 45 |
-| clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps, top 41.4 ps | sign-off, runs 39, 42 and 45 |
-| port skew, top | at most 50 ps | 23.1 ps | sign-off, run 45 |
-| slew at SS, top | at most 320 ps | 517 ps on the worst of 20 pins | sign-off, run 45 |
-| clock skew, combiner | none set | 30.9 ps (one tree: 282 to 388 ps of arrivals at SS) | sign-off, run 42 |
-| SLVT share | at most 25% | 0% in the tone and the top | `check_targets_slvt` on runs 36 and 38 |
-| M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `check_targets_reserved_m6` on run 38 |
-| coverage, mutants | 90%; 85% all, 70% control | passed | sign-off, runs 39 and 42 |
-| flat timing | met at SS and FF in both modes | hold met in both modes (+12.2 ps at FF, +32.6 ps at SS); setup -12.9 ps at SS inside the register block (the sign-off miss); every bus segment met | `make flat-timing` on runs 39, 42 and 45 |
+| throughput, cycles per bin | at most 8 | 8 | bench `workload`, run 49 |
+| window bins missed | 0 | 0 | bench `workload`, run 49 |
+| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot | bench `latency`, run 49 |
+| ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone, on the RTL and on the final netlists | `make latency`, `make latency-netlist`, runs 47 to 49 |
+| tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together, on the RTL and on the final netlists | `make latency`, `make latency-netlist`, runs 47 to 49 |
+| die area | at most 72,000 um2 | 69,385 um2 | sign-off, run 49 |
+| width over height | about 2 | 2.01 | sign-off, run 49 |
+| plain channels and uncovered core | at most 12 um | 10.8 um widest | `make check-targets`, run 49 |
+| setup, tone | 0 or better | +19.1 ps | sign-off, SS, run 48 |
+| hold, tone | 0 or better | +6.6 ps | sign-off, run 48 |
+| setup, combiner | 0 or better | +7.8 ps | sign-off, SS, run 47 |
+| hold, combiner | 0 or better | +15.0 ps | sign-off, FF, run 47 |
+| setup and hold, top | 0 or better | setup +31.1 ps at SS, hold +17.2 ps at FF | sign-off, run 49 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.60%, combiner 0.77%, top 1.09% | sign-off, runs 47 to 49 |
+| clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps, top 41.3 ps | sign-off, runs 47 to 49 |
+| port skew, top | at most 50 ps | 22.1 ps | sign-off, run 49 |
+| slew at SS, top | at most 320 ps | 436 ps on the worst of 9 pins | sign-off, run 49 |
+| clock skew, combiner | none set | 30.9 ps | sign-off, run 47 |
+| SLVT share | at most 25% | 0% at every level | `make check-targets`, runs 47 to 49 |
+| M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `make check-targets`, run 49 |
+| coverage, mutants | 90%; 85% all, 70% control | passed in sign-off; at a release the tone's control share by the top's bench alone is 65% | sign-off and release runs, runs 47 to 49 |
+| flat timing | met at SS and FF in both modes | met: setup +13.9 ps at SS, hold +12.2 ps at FF (func); every bus segment met | `make flat-timing`, runs 47 to 49 |
 
 The locked sign-off limits are in `signoff/*.limits.toml`. They add the
 specification's SRAM power (5 and 2 mW) to the 2.8 mW that the kit's model of
@@ -103,8 +103,8 @@ each SRAM already gives, so the drop checks see 50.6 mW of SRAM power in the
 combiner where the specification assumes 28 mW. The run table and the records
 of the runs that decided something are in `runs/`; the bus plan
 (`doc/bus_plan.rst`) gives each segment's repeaters, layers and slacks from
-run 45. The integration notes are in
-`doc/integration.rst`, with the port table of run 38.
+run 49. The integration notes are in `doc/integration.rst`, with the port
+table of run 49.
 
 ### Closed
 
@@ -112,20 +112,16 @@ run 45. The integration notes are in
   reference model in `model/` with its generated cases in `tests/cases/`.
 - RTL of every unit at full size. Testbench (11 runs) and a short tone bench
   pass, with coverage above 98% at every level.
-- The flow from synthesis to GDS for every level, run end to end by `make
-  signoff` from a clean checkout in the first floorplan (commit 5b1cd0b).
+- The flow from synthesis to GDS for every level, and `make signoff` from a
+  clean clone in an empty build folder run to its end (runs 47 to 49).
 - The outline at its goal, checked by `make check-targets`, which also
   fails any uncovered core region wider than 12 um and a die over the goal
   (it fails run 35's layout twice).
-- `otdr_tone` signed off at its new shape, rebuilt from an empty build
-  folder (run 39).
-- `otdr_combiner` signed off on the second floorplan (run 42), and rebuilt
-  from an empty build folder to the same final database. Its clock tree is
-  one tree for each register column; the registers' arrivals at SS spread
-  over 297 to 327 ps on placement parasitics where one tree gave 282 to 388
-  ps, its route had no overflow and no router violation, and the setup miss
-  from `rst_n` (run 34) and the M4 shorts at the SRAMs' edges (runs 34 and
-  40) are gone at their causes. Scan shift passes on its final netlist.
+- `otdr_tone` and `otdr_combiner` signed off (runs 48 and 47), the
+  combiner through the release bars too. The combiner's clock tree is one tree for each register
+  column, its route has no overflow and no router violation, and the setup
+  miss from `rst_n` (run 34) and the M4 shorts at the SRAMs' edges (runs 34
+  and 40) are gone at their causes.
 - Both sample stations kept in the netlist.
 - Hold repair: every hold repair may use the kit's delay cells, and before
   the routed ECO none may break setup.
@@ -138,36 +134,52 @@ run 45. The integration notes are in
   channels with repeaters, long leaves cut; 51.2 to 23.1 ps and 63.3 to 41.4
   ps), and hold in both modes (repair on the final wires, one mode and corner
   set a session; -9.2 to +17.2 ps).
-- Hand-off: `make handoff` writes every view with a manifest and `make
-  check-handoff` loads them back (tested on the first floorplan's runs; the
-  top's timing view agrees with flat timing inside the top and is up to
-  182 ps optimistic on paths into the partitions, because a view's checks are
-  taken at a clean edge).
-- Latency evidence: `make latency` passes on the RTL, and `make
-  latency-netlist` passed on the first floorplan's netlists.
+- The top's setup at SS: the last repair session, at SS alone, which reads
+  the divided `axi_clk` as sign-off does (-12.9 ps in run 45, +31.1 ps in
+  runs 46 and 49).
+- Flat timing at SS and FF in both modes, and every bus segment (runs 47 to
+  49).
+- Hand-off: `make handoff` writes every view with a manifest, and `make
+  check-handoff` loads them back (runs 47 to 49). The top timed from the
+  partitions' views reads setup +31.1 ps at SS and hold +17.2 ps at FF where
+  flat timing reads +13.9 and +12.2 ps: the worst flat paths lie inside a
+  partition, which its view does not show, and on the one path that both
+  report, the views read hold 10.3 ps better, because a view's checks are
+  taken at a clean edge.
+- Latency evidence: `make latency` on the RTL and `make latency-netlist` on
+  the final netlists of runs 47 to 49 give 3 cycles from the ADC pins to
+  every tone's input register and 2 from every tone's output register to the
+  combiner's input register.
 
 ### Open
 
-- The top's sign-off (run 45 fails on two checks). A trial of a last repair
-  at SS alone on run 45's database, with repeaters along the channels for
-  the loads over the slew limit, met setup (+28.5 ps) and left 8 slew pins
-  (428 ps) in a sign-off run of the electrical, slack, clock and LVS checks;
-  the flow now has that session, with loads taken from 240 ps on, and has not
-  been run in that form (record `runs/ninth_round.rst`). Setup misses by 12.9 ps
-  at SS on 13 register-block endpoints (`u_axi.write_address[5]` into
-  `cfg_code[*]`, in `axi_clk`), through 14 of the ECO's wire buffers. Slew
-  misses on 20 pins at SS, up to 517 ps: the ECO's repair buffers the long
-  top buses on the straight line across the partitions, so that a result-bus
-  net into the combiner runs between buffers at the two edges of `u_tone1`,
-  and the router joins them along the die's south edge on 139 um of M2. The
-  repeaters of those buses are to stand along the channels, as the bus plan
-  gives them, before the ECO; neither the repair on the final wires nor the
-  closed edge margins reach these nets.
+- The top's slew limit (run 49, 9 pins up to 436 ps at SS), so the top is
+  not signed off and does not pass the release bars. The repair buffers the
+  far tones' result bus on the straight line across the near tones, and
+  every later route may move a net there into the strip between the tone
+  rows on M2 to M4. The last session's repeaters mended every load that it
+  took (18 in run 46), but the nine nets have wire inside a tone's edge
+  margin, so the session marks them for routing before it chooses its loads,
+  and then reads them too fast to take them (a trial of one more session
+  read none of the nine over 240 ps after marking). The fix: choose the
+  loads on the extracted wires before marking, and give the far result bus
+  its repeaters in the channels before the ECO, on M5 to M7, as the bus plan
+  says (record `runs/tenth_round.rst`).
+- The tone's mutants at a release: the top's bench, which is the tone's own
+  bench in its design file, catches 13 of 20 control mutants (65%, at least
+  70%). The survivors lie in the tone's reset and clock-gate enables
+  (`tone_result.sv` running and first, `tone_correlator.sv` and
+  `tone_cic.sv` gate enables in reset, `otdr_tone.sv` shot_age reset and the
+  test_mode term of the gates' test enable). A watch of the tones' result
+  pins in the top's bench caught two more (75%), but sign-off's design
+  check refuses a bench that reaches inside the design, so it was taken out
+  again; the tests belong at the tone's own ports.
+- Release 1.0: with the top open and the tone's mutants short at a release,
+  this build is a release candidate, not the release; its record and
+  manifest are committed.
 - With both corners loaded, the flow reads `axi_clk` paths 64 to 118 ps short
   at SS (the divided clock takes the fast corner's latency up to its
   divider), so only the session at SS alone repairs their setup right.
-- `make signoff` from a clean clone of one commit to its end, and the release
-  on the second floorplan.
 - The top's global route uses the plain router: the resistance-aware mode
   stopped the route with a heap underflow in the router (GRT-0183).
 - No mode of the constraints has `test_mode` at 1 with `scan_en` at 0, so the
@@ -195,7 +207,7 @@ numpy runs the model, and pytest its tests.
 | `make test` | the test command: model tests, lock, design, bench, mutants and coverage of every level, the tone flow through global placement with its checks, and `signoff --early` on every level |
 | `make gds-otdr_tone`, `make gds-otdr_combiner` | a partition from synthesis to GDS (`build/LEVEL/7_final.gds`, final database `8_eco.odb`); `make views-LEVEL` writes its abstract and timing views |
 | `make gds-otdr_top` | every level to GDS, the partitions first |
-| `make signoff` | every level to GDS side by side, a full `signoff run` of each as soon as its layout exists (three jobs at a time), the hand-off views, then the project's own checks; fails at the end if any failed. From a clean clone it took 3 h 37 min on 15 cores (2026-12-24, commit 5b1cd0b) |
+| `make signoff` | every level to GDS side by side, a full `signoff run` of each as soon as its layout exists (three jobs at a time), the hand-off views, then the project's own checks; fails at the end if any failed. From a clean clone of commit 73f50fd it took 5 h 13 min on 15 cores shared with other runs for its first 3 h 20 min (2026-12-25; 3 h 37 min alone on 2026-12-24, commit 5b1cd0b). It exits 0 when every level's verdict is PASS or OPEN (all that failed is listed) |
 | `make scan-shift-otdr_tone` (and the other levels), `make xcheck` | the scan shift through every chain, and the four-state reset simulation |
 | `make check-targets`, `make flat-timing`, `make flat-timing-eco` | the targets that sign-off does not measure, and flat timing with the bus check, on the sign-off runs' exports or on the flow's own final databases |
 | `make check-floorplan-otdr_tone` (and the other levels) | the floorplan and scan target check on a placed level |
