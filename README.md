@@ -173,7 +173,9 @@ table of run 49.
   test_mode term of the gates' test enable). A watch of the tones' result
   pins in the top's bench caught two more (75%), but sign-off's design
   check refuses a bench that reaches inside the design, so it was taken out
-  again; the tests belong at the tone's own ports.
+  again; the tests belong at the tone's own ports. In that mutants run the
+  survivor with `running`'s reset value inverted lived although the same
+  change made by hand failed the bench; that is not explained.
 - Release 1.0: with the top open and the tone's mutants short at a release,
   this build is a release candidate, not the release; its record and
   manifest are committed.
