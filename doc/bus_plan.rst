@@ -145,9 +145,9 @@ tones shares its trunk, so its repeaters are counted in both rows. The bits
 are the nets at the segment's partition pins, or at its start registers for
 ``sample.pins`` and ``sample.station``.
 
-The counts and wire lengths (um) below are those of the routed top of run 51
-(``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
-flat-timing``, 2026-12-25), after the clock tree, routing, the ECO and the
+The counts and wire lengths (um) below are those of the routed top of run 54,
+release 1.0 (``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
+flat-timing``, 2026-12-26), after the clock tree, routing, the ECO and the
 repair on the final wires, in the second floorplan. Which stage added each
 repeater, and which are hold buffers, was not counted.
 
@@ -199,9 +199,8 @@ hierarchy with the parasitics that the sign-off command extracts from each
 level (``make flat-timing``), in the functional mode. Setup is at SS, hold at
 SS and at FF, in ps.
 
-The figures are from ``make flat-timing`` on the sign-off exports of runs 50
-and 51 (the partitions of the clean rebuild and the top rebuilt from its ECO
-on, 2026-12-25); the record Flat timing gives the whole run. Every segment meets setup at SS and hold at SS and FF, and so does
+The figures are from ``make flat-timing`` on the sign-off exports of runs 52
+to 54 (release 1.0, 2026-12-26); the record Flat timing gives the whole run. Every segment meets setup at SS and hold at SS and FF, and so does
 the whole design (setup +13.9 ps at SS, hold +12.2 ps at FF). The scan hops
 between the partitions are not timed for setup in the functional mode. The
 tone's one budget set holds in all four placements: the segments into and out

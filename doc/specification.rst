@@ -498,7 +498,7 @@ routes. In shift mode every port has 3000 ps in and out of the 10 ns clock.
 Every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 
 The budgets hold in every placement in flat timing of the whole hierarchy
-(``make flat-timing``) on runs 50 and 51, in the functional mode. Each figure
+(``make flat-timing``) on runs 52 to 54 (release 1.0), in the functional mode. Each figure
 is the worst slack in ps of the segments that end at or start from the
 partition's ports in that placement (bus plan, Segment slack): setup at SS,
 and the smaller of hold at SS and at FF.

@@ -11,8 +11,8 @@ This run is of the routed levels as the sign-off command exported them, with
 their extracted parasitics and the clocks propagated through the built trees.
 
 This file is written by ``scripts/flat_summary.tcl`` from the sessions of
-``scripts/flat_timing.tcl`` (``make flat-timing``), run at commit ef15418 with
-local changes on 2026-12-25 22:41 UTC.
+``scripts/flat_timing.tcl`` (``make flat-timing``), run at commit 632ffe6 on
+2026-12-26 06:47 UTC.
 
 Inputs
 ------
@@ -23,9 +23,9 @@ Each level's netlist is ``LEVEL/layout/final.v`` and its parasitics
 =================  ==================================
 level              source
 =================  ==================================
-``otdr_tone``      SIGNOFF PASS, 2026-12-25 21:39 UTC
-``otdr_combiner``  SIGNOFF PASS, 2026-12-25 16:38 UTC
-``otdr_top``       SIGNOFF PASS, 2026-12-25 22:04 UTC
+``otdr_tone``      SIGNOFF PASS, 2026-12-26 04:11 UTC
+``otdr_combiner``  SIGNOFF PASS, 2026-12-26 03:29 UTC
+``otdr_top``       SIGNOFF PASS, 2026-12-26 06:35 UTC
 =================  ==================================
 
 The linked design has 189881 cells. The parasitics of each partition are read

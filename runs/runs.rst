@@ -10,6 +10,11 @@ and 8 ps hold uncertainty, 5% derates and 10% on the SRAMs. Figures through
 the SRAMs rest on their typical-only view and are estimates. Overflow is the
 total from a global route (M2 to M6, M7 at the top).
 
+Runs 52 to 54 are release 1.0 (record ``release``): one ``make signoff`` in a
+clean clone of commit 632ffe6 in an empty build folder on 2026-12-26, whose
+own sign-off runs are run 52 (combiner), 53 (tone) and 54 (top). Every
+level's final DEF and netlist equal those of runs 50 and 51 byte for byte.
+
 Runs 50 and 51 are the eleventh round (record ``eleventh_round``), made in
 a copy of the clean rebuild's build folder: run 50 is the tone's sign-off on
 run 48's layout with the tone's own bench, run 51 the top rebuilt from its
@@ -94,6 +99,9 @@ run  level     change                        synth   stage  WNS     TNS      hol
 49   top       clean rebuild, 73f50fd        5,388   8_eco  +31.1   0        +17.2  0         0    1,230.6    --
 50   tone      own bench, run 48's layout    39,460  8_eco  +19.1   0        +6.6   0         0    6,061.7    57.0
 51   top       repeater loads before marks   5,388   8_eco  +31.1   0        +17.2  0         0    1,234.2    --
+52   combiner  release 1.0, 632ffe6          12,324  8_eco  +7.8    0        +15.0  0         0    2,127.8    57.3
+53   tone      release 1.0, 632ffe6          39,460  8_eco  +19.1   0        +6.6   0         0    6,061.7    57.0
+54   top       release 1.0, 632ffe6          5,388   8_eco  +31.1   0        +17.2  0         0    1,234.2    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the

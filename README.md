@@ -12,85 +12,66 @@ and reads the 1,024-bin trace over AXI4-Lite on the north edge.
 
 ![routed top](doc/images/otdr_top_routed.png)
 
-The routed top of run 49, the clean rebuild of 2026-12-25 (373.5 x 185.8 um):
-the combiner at the west over both tone rows, the four tones in two rows and
-two columns, the bottom row mirrored, with the strips and channels between
-them. The pink stripes are the partitions' reserved M6 bands, one across each
-tone and two across the combiner. The combiner's own final layout is in
+The routed top of run 54, release 1.0 (373.5 x 185.8 um): the combiner at the
+west over both tone rows, the four tones in two rows and two columns, the
+bottom row mirrored, with the strips and channels between them. The pink
+stripes are the partitions' reserved M6 bands, one across each tone and two
+across the combiner. The combiner's own final layout is in
 `doc/images/otdr_combiner_routed.png`.
 
 ## State
 
-This is the eleventh round, on the second floorplan (69,385 um2 at 2.01:1,
-every region of the top's core outside a partition a strip or channel of
-10.8 um). It mended the top's slew at its cause and gave the tone a bench at
-its own ports (record `runs/eleventh_round.rst`), working in a copy of the
-build folder of the last clean rebuild, so that only the stages whose inputs
-changed ran again.
+**Release 1.0 is commit 632ffe6.** Every figure in this README comes from
+its release run, unless it names another run: one `make signoff` in a clean
+clone of commit 632ffe6 in an empty build folder, started 2026-12-26 02:41:06
+UTC and ended 06:54:13 UTC (4 h 13 min, exit 0, on 15 cores
+shared only with the release runs), with `signoff run signoff/NAME.toml
+--release` on each level of that build beside it, each with its own output
+folder (record `runs/release.rst`). The make's own sign-off runs are run 52 (combiner), run 53 (tone) and run 54
+(top). Every level's final DEF and netlist equal byte for byte those of the
+eleventh round (runs 50 and 51, record `runs/eleventh_round.rst`), which
+were made in a copy of an earlier build folder.
 
-**Every level ends SIGNOFF PASS and passes the release bars** (`signoff run
-signoff/NAME.toml --release`), with the lock compared, and `signoff/pending`
-is empty:
+**Every level ends SIGNOFF PASS and passes the release bars**, with the lock
+compared, and `signoff/pending` is empty:
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | release bars |
 |---|---|---|---|---|
-| `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 26 checks (run 50: run 48's layout, the tone's own bench) | **PASS**, 27 checks, mutants 100% and 95% of control |
-| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.3% | **PASS**, 28 checks (run 47) | **PASS** (run 47) |
-| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | **PASS**, 29 checks (run 51) | **PASS**, 30 checks (run 51) |
+| `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 27 checks (run 53) | **PASS**, 27 checks: mutants 100% of all and 95% of control, lines and branches 100% |
+| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.3% | **PASS**, 28 checks (run 52) | **PASS**, 28 checks: mutants 90% and 85%, lines 99.5%, branches 98.4% |
+| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | **PASS**, 30 checks (run 54) | **PASS**, 30 checks: mutants 86.7% and 95%, lines 99.8%, branches 99.4% |
 
-**This is not yet the clean rebuild that closes the design.** Runs 47 to 49
-are one `make signoff` in a clean clone of commit 73f50fd in an empty build
-folder (2026-12-25, 15:27 to 20:41 UTC, 5 h 13 min, exit 0): the combiner
-passed there, the tone passed on the top's bench, and the top was open on 9
-slew pins. Runs 50 and 51 were then made in a copy of that build folder: run
-50 is the tone's sign-off with its own bench on run 48's layout, and run 51
-the top rebuilt from its ECO on with the routed repair of commit 23db00e, on
-the partitions of runs 47 and 48. The flow and the benches of this commit
-have not yet run from an empty build folder. Figures below name their run.
+The project's own checks (all 16) and the hand-off views (`make
+handoff`, with `make check-handoff` loading them back) passed in the same
+make. Flat timing of the whole hierarchy (`make flat-timing`) meets setup at
+SS and hold at SS and FF in the functional and shift modes, and every bus
+segment meets setup and hold.
 
-The top (run 51) meets setup (+31.1 ps at SS), hold (+17.2 ps at FF), the
-slew limit (no pin over 320 ps at SS, where run 49 had 9 up to 436 ps),
-LVS, DRC, the drop check (1.10%), clock slew (41.3 ps at TT) and port skew
-(26.7 ps). Its routed repair now takes the loads for repeaters from the
-extracted wires before it marks any net for routing: marking a net had
-dropped its extracted wires, so the nine result-bus nets had read fast and
-got no repeaters. The tone's design bench is now `tb/otdr_tone_tb.sv` at the
-tone's own ports, which checks every result against the model, the quiet
-outputs before the first marker, the flush of every stage in reset and in
-test mode, and shots of odd lengths (record `runs/mutants.rst`); at a
-release only the design's own bench counts, and the top's bench had caught 13
-of the tone's 20 control mutants there.
-
-Flat timing of the whole hierarchy (`make flat-timing` on runs 50 and 51)
-meets setup at SS (+13.9 ps) and hold at SS and FF (+32.6 and +12.2 ps) in
-the functional mode, and both in shift mode; every bus segment meets setup
-and hold. The hand-off views and every project check passed on the same
-build (`make handoff`, `make project-checks`).
-
-| target | specification | measured | run |
+| target | specification | measured in the release run | source |
 |---|---|---|---|
-| throughput, cycles per bin | at most 8 | 8 | bench `workload`, run 51 |
-| window bins missed | 0 | 0 | bench `workload`, run 51 |
-| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot | bench `latency`, run 51 |
-| ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone, on the RTL and on the final netlists | `make latency`, `make latency-netlist`, runs 50 and 51 |
-| tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together, on the RTL and on the final netlists | `make latency`, `make latency-netlist`, runs 50 and 51 |
-| die area | at most 72,000 um2 | 69,385 um2 | sign-off, run 51 |
-| width over height | about 2 | 2.01 | sign-off, run 51 |
-| plain channels and uncovered core | at most 12 um | 10.8 um widest | `make check-targets`, run 51 |
-| setup, tone | 0 or better | +19.1 ps | sign-off, SS, run 50 |
-| hold, tone | 0 or better | +6.6 ps | sign-off, run 50 |
-| setup, combiner | 0 or better | +7.8 ps | sign-off, SS, run 47 |
-| hold, combiner | 0 or better | +15.0 ps | sign-off, FF, run 47 |
-| setup and hold, top | 0 or better | setup +31.1 ps at SS, hold +17.2 ps at FF | sign-off, run 51 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.66%, combiner 0.77%, top 1.10% | sign-off, runs 50, 47 and 51 |
-| clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps, top 41.3 ps | sign-off, runs 50, 47 and 51 |
-| port skew, top | at most 50 ps | 26.7 ps | sign-off, run 51 |
-| slew at SS, top | at most 320 ps | met on every pin (run 49: 9 pins up to 436 ps) | sign-off, run 51 |
-| clock skew, combiner | none set | 30.9 ps | sign-off, run 47 |
-| SLVT share | at most 25% | 0% at every level | `make check-targets`, runs 50 and 51 |
-| M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `make check-targets`, run 51 |
-| coverage, mutants | 90%; 85% all, 70% control | passed in sign-off and at a release at every level; tone 100% lines and branches, 100% all, 95% control | release runs 47, 50 and 51 |
-| flat timing | met at SS and FF in both modes | met: setup +13.9 ps at SS, hold +12.2 ps at FF (func); every bus segment met | `make flat-timing`, runs 50 and 51 |
+| throughput, cycles per bin | at most 8 | 8 | bench `workload`, run 54 |
+| window bins missed | 0 | 0 | bench `workload`, run 54 |
+| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot | bench `latency`, run 54 |
+| ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone, on the RTL and on the final netlists | `make latency`, `make latency-netlist` |
+| tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together, on the RTL and on the final netlists | `make latency`, `make latency-netlist` |
+| die area | at most 72,000 um2 | 69,385 um2 | sign-off, run 54 |
+| width over height | about 2 | 2.01 | sign-off, run 54 |
+| plain channels and uncovered core | at most 12 um | 10.8 um widest | `make check-targets` |
+| setup, tone | 0 or better | +19.1 ps | sign-off, SS, run 53 |
+| hold, tone | 0 or better | +6.6 ps | sign-off, run 53 |
+| setup, combiner | 0 or better | +7.8 ps | sign-off, SS, run 52 |
+| hold, combiner | 0 or better | +15.0 ps | sign-off, FF, run 52 |
+| setup and hold, top | 0 or better | setup +31.1 ps at SS, hold +17.2 ps at FF | sign-off, run 54 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.66%, combiner 0.77%, top 1.10% | sign-off, runs 53, 52 and 54 |
+| clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps, top 41.3 ps | sign-off, runs 53, 52 and 54 |
+| port skew, top | at most 50 ps | 26.7 ps | sign-off, run 54 |
+| slew at SS, top | at most 320 ps | met on every pin | sign-off, run 54 |
+| clock skew, combiner | none set | 30.9 ps | sign-off, run 52 |
+| power | none set | tone 15.4 mW, combiner 56.4 mW, top 121.5 mW | sign-off, runs 53, 52 and 54 |
+| SLVT share | at most 25% | 0% at every level | `make check-targets` |
+| M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `make check-targets` |
+| coverage, mutants | 90%; 85% all, 70% control | passed at every level in sign-off and at the release; lines 99.5% or more and branches 98.4% or more; mutants of all and of control: tone 100% and 95%, combiner 90% and 85%, top 86.7% and 95% | release runs of runs 52 to 54 |
+| flat timing | met at SS and FF in both modes | setup +13.9 ps at SS, hold +32.6 ps at SS and +12.2 ps at FF (func); setup +948.9 ps, hold +12.6 ps at FF (shift); every bus segment met | `make flat-timing` |
 
 The locked sign-off limits are in `signoff/*.limits.toml`. They add the
 specification's SRAM power (5 and 2 mW) to the 2.8 mW that the kit's model of
@@ -98,8 +79,23 @@ each SRAM already gives, so the drop checks see 50.6 mW of SRAM power in the
 combiner where the specification assumes 28 mW. The run table and the records
 of the runs that decided something are in `runs/`; the bus plan
 (`doc/bus_plan.rst`) gives each segment's repeaters, layers and slacks from
-run 51. The integration notes are in `doc/integration.rst`, with the port
-table of run 49, whose ports run 51 keeps.
+the release run. The integration notes are in `doc/integration.rst`, with the
+port table of run 54.
+
+### Hand-off
+
+`make handoff` writes into `build/handoff`, from the final databases: the
+top's GDS with both partitions' GDS merged, and each partition's GDS; a LEF
+abstract of `otdr_tone`, `otdr_combiner` and `otdr_top`; Liberty timing views
+of each level at SS, TT and FF, each written in a session of its own from
+constraints without driving cells; each level's Verilog netlist with and
+without supply pins; SPEF of each level at each corner; and the constraints
+of each level and mode, the partitions' with their budgets. Its manifest
+(each file's size, SHA-256, run and commit) is committed as
+`runs/release_manifest.tsv`. `make check-handoff` reads the views back in
+fresh sessions: the LEFs with the kit's, the top timed from the partitions'
+views against flat timing (setup +31.1 against +13.9 ps at SS, hold +17.2 against +12.2 ps at FF), and the GDS cell names and sizes
+against the LEFs.
 
 ### Closed
 
@@ -108,23 +104,24 @@ table of run 49, whose ports run 51 keeps.
 - RTL of every unit at full size. The top's testbench (11 runs) and the
   tone's own bench (6 runs, every result against the model) pass, with
   coverage above 98% at every level.
-- The flow from synthesis to GDS for every level, and `make signoff` from a
-  clean clone in an empty build folder run to its end (runs 47 to 49, on
-  commit 73f50fd).
+- The flow from synthesis to GDS for every level, and release 1.0: `make
+  signoff` from a clean clone of commit 632ffe6 in an empty build folder,
+  with every level's sign-off, the release bars, the hand-off views and every
+  project check passing in that one run.
 - The outline at its goal, checked by `make check-targets`, which also
   fails any uncovered core region wider than 12 um and a die over the goal
   (it fails run 35's layout twice).
-- SIGNOFF PASS and the release bars at every level: the combiner in run 47,
-  the tone in run 50 and the top in run 51. The combiner's clock tree is one
-  tree for each register column, its route has no overflow and no router
-  violation, and the setup miss from `rst_n` (run 34) and the M4 shorts at
-  the SRAMs' edges (runs 34 and 40) are gone at their causes.
-- The top's slew limit (run 51): the routed repair chooses its repeater loads
-  on the extracted wires before it marks nets for routing (9 pins up to 436
-  ps in run 49, none over 320 ps in run 51).
+- SIGNOFF PASS and the release bars at every level in the release run. The
+  combiner's clock tree is one tree for each register column, its route has
+  no overflow and no router violation, and the setup miss from `rst_n` (run
+  34) and the M4 shorts at the SRAMs' edges (runs 34 and 40) are gone at
+  their causes.
+- The top's slew limit: the routed repair chooses its repeater loads on the
+  extracted wires before it marks nets for routing (9 pins up to 436 ps in
+  run 49, none over 320 ps since run 51).
 - The tone's mutants at a release: the tone's own bench catches 30 of 30
-  drawn mutants and 19 of 20 control mutants (run 50's release run), where
-  the top's bench caught 13 of 20 control mutants at run 48's release.
+  drawn mutants and 19 of 20 control mutants, where the top's bench caught 13
+  of 20 control mutants at run 48's release.
 - Both sample stations kept in the netlist.
 - Hold repair: every hold repair may use the kit's delay cells, and before
   the routed ECO none may break setup.
@@ -138,29 +135,21 @@ table of run 49, whose ports run 51 keeps.
   ps), and hold in both modes (repair on the final wires, one mode and corner
   set a session; -9.2 to +17.2 ps).
 - The top's setup at SS: the last repair session, at SS alone, which reads
-  the divided `axi_clk` as sign-off does (-12.9 ps in run 45, +31.1 ps in
-  runs 46, 49 and 51).
-- Flat timing at SS and FF in both modes, and every bus segment (runs 50 and
-  51).
-- Hand-off: `make handoff` writes every view with a manifest, and `make
-  check-handoff` loads them back (runs 50 and 51). The top timed from the
-  partitions' views reads setup +31.1 ps at SS and hold +17.2 ps at FF where
-  flat timing reads +13.9 and +12.2 ps: the worst flat paths lie inside a
-  partition, which its view does not show, and on the one path that both
-  report, the views read hold 10.3 ps better, because a view's checks are
-  taken at a clean edge (runs 47 to 49).
+  the divided `axi_clk` as sign-off does (-12.9 ps in run 45, +31.1 ps since
+  run 46).
+- Flat timing at SS and FF in both modes, and every bus segment.
+- Hand-off views with their manifest, loaded back by `make check-handoff`.
+  The top timed from the partitions' views reads setup +31.1 ps at SS
+  and hold +17.2 ps at FF where flat timing reads +13.9 and +12.2 ps: the worst
+  flat paths lie inside a partition, which its view does not show; none of
+  flat timing's worst setup or hold paths ends at the top's own registers.
 - Latency evidence: `make latency` on the RTL and `make latency-netlist` on
-  the final netlists of runs 50 and 51 give 3 cycles from the ADC pins to
-  every tone's input register and 2 from every tone's output register to the
+  the release run's final netlists give 3 cycles from the ADC pins to every
+  tone's input register and 2 from every tone's output register to the
   combiner's input register.
 
 ### Open
 
-- The clean rebuild of this commit and release 1.0: `make signoff` from a
-  clean clone of the closing commit in an empty build folder, then the
-  release bars of each level, with the release record and manifest from that
-  run. Runs 50 and 51 reused the earlier stages of runs 47 to 49, so this
-  commit's flow and benches have not run from an empty build folder.
 - The far result buses (`result.combiner2` and `result.combiner3`) carry
   about 60% of their wire on M2 to M4 (bus plan, Repeaters and layers) where
   the bus plan routes them in the reserved M6 bands; the flow gives them no
@@ -189,6 +178,10 @@ table of run 49, whose ports run 51 keeps.
 - The partitions' ECO and the top's routed repair each scan a net's wires
   for shapes below M5 inside a partition, in two forms (the ECO also measures
   detours).
+- `signoff`'s `rtl` check of the top compares outputs only with scan off
+  (`scan_en`, `test_mode` and the partitions' `scan_in` at 0), and leaves the
+  eight `scan_out` outputs uncompared; the chains are checked by the
+  project's own scan-shift simulation of every level.
 
 ## Tools
 
@@ -204,7 +197,7 @@ numpy runs the model, and pytest its tests.
 | `make test` | the test command: model tests, lock, design, bench, mutants and coverage of every level, the tone flow through global placement with its checks, and `signoff --early` on every level |
 | `make gds-otdr_tone`, `make gds-otdr_combiner` | a partition from synthesis to GDS (`build/LEVEL/7_final.gds`, final database `8_eco.odb`); `make views-LEVEL` writes its abstract and timing views |
 | `make gds-otdr_top` | every level to GDS, the partitions first |
-| `make signoff` | every level to GDS side by side, a full `signoff run` of each as soon as its layout exists (three jobs at a time), the hand-off views, then the project's own checks; fails at the end if any failed. From a clean clone of commit 73f50fd it took 5 h 13 min on 15 cores shared with other runs for its first 3 h 20 min (2026-12-25; 3 h 37 min alone on 2026-12-24, commit 5b1cd0b). It exits 0 when every level's verdict is PASS or OPEN (all that failed is listed) |
+| `make signoff` | every level to GDS side by side, a full `signoff run` of each as soon as its layout exists (three jobs at a time), the hand-off views, then the project's own checks; fails at the end if any failed. From a clean clone of commit 632ffe6 it took 4 h 13 min on 15 cores shared with the levels' release runs (2026-12-26, release 1.0). It exits 0 when every level's verdict is PASS or OPEN (all that failed is listed) |
 | `make scan-shift-otdr_tone` (and the other levels), `make xcheck` | the scan shift through every chain, and the four-state reset simulation |
 | `make check-targets`, `make flat-timing`, `make flat-timing-eco` | the targets that sign-off does not measure, and flat timing with the bus check, on the sign-off runs' exports or on the flow's own final databases |
 | `make check-floorplan-otdr_tone` (and the other levels) | the floorplan and scan target check on a placed level |
