@@ -113,7 +113,9 @@ flat timing's worst setup or hold paths ends at the top's own registers.
 ``make handoff`` wrote the hand-off views of every level into
 ``build/handoff``; their manifest is committed as ``runs/release_manifest.tsv``
 (copied from ``build/handoff/MANIFEST.tsv`` of this build). Each row gives a
-file's size, SHA-256, the run and the commit.
+file's size, SHA-256, the run and the commit; the run column gives the
+build folder that ``make handoff`` read (``build``), which in this release is
+that of runs 52 to 54, and the commit is 632ffe6.
 
 Not run
 -------
