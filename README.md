@@ -208,7 +208,7 @@ numpy runs the model, and pytest its tests.
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
 The CI script (`.ci/run`, which installs its packages and calls `make test`)
-took 14.8 minutes on a fresh clone with an empty `build/` and an empty home
-folder (15 cores shared with one layout run, 2026-12-25, commit 0e3e029). `build/`
+took 13.7 minutes on a fresh clone with an empty `build/` and an empty home
+folder (15 cores, no other run, 2026-12-26, commit 5bc5f25). `build/`
 holds every result and may be a link to a cache folder. A stage reruns only
 when the content of its inputs changes.
