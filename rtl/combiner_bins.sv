@@ -43,8 +43,7 @@ module combiner_bins (
   logic              shot_end;
   logic              open_q;
   logic              open_next;
-  logic              first_pending_q;
-  logic              shot_first_q;
+  logic [10:0]       reached_q;
   logic [21:0]       position_q;
   logic [DONE-2:1]   slot_q;
   logic [DONE-1:1]   end_q;
@@ -68,17 +67,23 @@ module combiner_bins (
   assign cut = first & open_q;
   assign shot_end = last | cut;
   assign open_next = first | (open_q & ~last);
-  assign bin_first_shot = first ? first_pending_q : shot_first_q;
+
+  // bins written so far in this acquisition
+  // Every shot writes window bins from 0 on, so they are always 0 to reached_q - 1, and a
+  // bin that a cut first shot did not reach is first written by a later shot.
+  assign bin_first_shot = {1'b0, bin} >= reached_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q <= 1'b0;
-      first_pending_q <= 1'b1;
-      shot_first_q <= 1'b0;
+      reached_q <= '0;
     end else begin
       open_q <= open_next;
-      first_pending_q <= start | (first_pending_q & ~first);
-      shot_first_q <= bin_first_shot;
+      if (start) begin
+        reached_q <= '0;
+      end else if (bin_load && bin_first_shot) begin
+        reached_q <= {1'b0, bin} + 11'd1;
+      end
     end
   end
 

@@ -64,20 +64,35 @@ module otdr_tone #(
   // shot timing
   // shot_age[k] is high k cycles after the input register took a marker, so
   // each stage restarts when the marker's own sample reaches it and the
-  // previous shot drains. slot[p] is high p, p + 8, ... cycles after the
-  // marker, which sets the decimation phase.
+  // previous shot drains. slot is high 1, 9, 17, ... cycles after the marker.
+  // strobe_age[k] is slot delayed by k, so a stage that restarts at age k + 1
+  // keeps the previous shot's decimation phase for as long as it holds that
+  // shot's data, whatever the distance between the markers.
   logic [31:1] shot_age;
-  logic [7:0]  slot;
+  logic [7:0]  ring;
+  logic        slot;
+  logic [30:1] strobe_age;
+
+  assign slot = ring[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       shot_age <= '0;
-      slot <= 8'b0000_0001;
+      ring <= 8'b0000_0001;
+      strobe_age <= '0;
     end else begin
       shot_age <= {shot_age[30:1], marker};
-      slot <= marker ? 8'b0000_0010 : {slot[6:0], slot[7]};
+      ring <= marker ? 8'b0000_0010 : {ring[6:0], ring[7]};
+      strobe_age <= {strobe_age[29:1], slot};
     end
   end
+
+  // results of the previous shot that hold samples of the next one
+  // They reach the output register 24 to 30 cycles after the next marker,
+  // when the distance is not a multiple of 8, and are dropped.
+  logic overtaken;
+
+  assign overtaken = |shot_age[30:24];
 
   // oscillator and mixer
   logic signed [9:0] cosine_even;
@@ -125,8 +140,8 @@ module otdr_tone #(
       .sample_odd       (product[stream][1]),
       .clear_history    (shot_age[6]),
       .clear_integrator (shot_age[14:10]),
-      .comb_strobe      ({slot[1:0], slot[7:5]}),
-      .clear_comb       (shot_age[17:13]),
+      .comb_strobe      (strobe_age[24:20]),
+      .clear_comb       (shot_age[25:21]),
       .scaled           (scaled)
     );
 
@@ -136,8 +151,8 @@ module otdr_tone #(
       .clk         (clk),
       .rst_n       (reset_n),
       .test_enable (test_enable),
-      .strobe_low  (slot[5]),
-      .strobe_high (slot[6]),
+      .strobe_low  (strobe_age[28]),
+      .strobe_high (strobe_age[29]),
       .clear_low   (shot_age[29]),
       .clear_high  (shot_age[30]),
       .code        (code),
@@ -151,8 +166,8 @@ module otdr_tone #(
   tone_result u_result (
     .clk         (clk),
     .rst_n       (reset_n),
-    .first       (shot_age[31]),
-    .strobe      (slot[7]),
+    .first       (shot_age[31] & !overtaken),
+    .strobe      (strobe_age[30] & !overtaken),
     .correlation (correlation),
     .res_data    (res_data),
     .res_valid   (res_valid),

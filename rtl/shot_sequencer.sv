@@ -32,7 +32,10 @@ module shot_sequencer (
   logic [1:0]  fire_delay;
   logic        window_edge;
   logic        outstanding;
-  logic        active;
+  logic        triggers_resolved;
+  logic [6:0]  recent_marker;
+  logic        dropped_shot;
+  logic        dropped_error;
   logic        busy;
   logic        done;
   logic        missed_error;
@@ -42,8 +45,14 @@ module shot_sequencer (
   logic        shots_match;
   logic [2:0]  settle_count;
   logic        settled;
-  logic        measuring;
-  logic [15:0] latency_count;
+  logic        older_waiting;
+  logic        newer_waiting;
+  logic [15:0] older_count;
+  logic [15:0] newer_count;
+  logic        older_waiting_next;
+  logic        newer_waiting_next;
+  logic [15:0] older_count_next;
+  logic [15:0] newer_count_next;
   logic [15:0] marker_latency;
 
   // a start request lasts one axi_clk cycle and is taken in its first clk cycle
@@ -94,30 +103,46 @@ module shot_sequencer (
 
   assign marker_accepted = marker & outstanding;
 
+  // shots without results
+  // A shot gives no result when the next accepted marker follows it by fewer than 8 cycles.
+  // The combiner never ends such a shot, so it is not counted, and it is reported as cut.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_marker <= '0;
+    end else begin
+      recent_marker <= {recent_marker[5:0], marker_accepted};
+    end
+  end
+
+  assign dropped_shot = marker_accepted & (|recent_marker);
+
   // markers and missed shots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 1'b0;
-      active <= 1'b0;
       accepted_count <= '0;
       missed_count <= '0;
       missed_error <= 1'b0;
+      dropped_error <= 1'b0;
     end else if (start_taken) begin
       outstanding <= 1'b0;
-      active <= 1'b1;
       accepted_count <= '0;
       missed_count <= '0;
       missed_error <= 1'b0;
+      dropped_error <= 1'b0;
     end else begin
       if (window_edge) begin
         outstanding <= fire_delay[1];
-        active <= fire_delay[1];
       end else if (marker_accepted) begin
         outstanding <= 1'b0;
       end
 
-      if (marker_accepted) begin
+      if (marker_accepted && !dropped_shot) begin
         accepted_count <= accepted_count + 1'b1;
+      end
+
+      if (dropped_shot) begin
+        dropped_error <= 1'b1;
       end
 
       if (window_edge && outstanding && !marker) begin
@@ -126,6 +151,9 @@ module shot_sequencer (
       end
     end
   end
+
+  // every trigger has fired and has its marker or has timed out
+  assign triggers_resolved = triggers_left == '0 && !fire && fire_delay == '0 && !outstanding;
 
   // resolved and shots_match load on the same edge, because the count
   // compared must be the final one
@@ -137,7 +165,7 @@ module shot_sequencer (
       done <= 1'b0;
       acq_start <= 1'b0;
     end else begin
-      resolved <= !active && !start_taken;
+      resolved <= triggers_resolved && !start_taken;
       shots_match <= combiner_shots == accepted_count;
       acq_start <= start_taken;
       if (start_taken) begin
@@ -165,19 +193,48 @@ module shot_sequencer (
   assign settled = settle_count == '0;
 
   // marker latency
+  // Each marker is measured to its own shot's first result. Two accepted markers can be
+  // closer than the latency, so the older count runs on beside the newer one, and the count
+  // of a dropped shot restarts for the marker that dropped it.
+  always_comb begin
+    older_waiting_next = older_waiting;
+    newer_waiting_next = newer_waiting;
+    older_count_next = older_count + 16'(older_waiting);
+    newer_count_next = newer_count + 16'(newer_waiting);
+
+    if (first_result && older_waiting) begin
+      older_waiting_next = newer_waiting;
+      older_count_next = newer_count + 16'd1;
+      newer_waiting_next = 1'b0;
+    end
+
+    if (marker_accepted) begin
+      if (dropped_shot && newer_waiting_next) begin
+        newer_count_next = 16'd1;
+      end else if (dropped_shot || !older_waiting_next) begin
+        older_waiting_next = 1'b1;
+        older_count_next = 16'd1;
+      end else begin
+        newer_waiting_next = 1'b1;
+        newer_count_next = 16'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      measuring <= 1'b0;
-      latency_count <= '0;
+      older_waiting <= 1'b0;
+      newer_waiting <= 1'b0;
+      older_count <= '0;
+      newer_count <= '0;
       marker_latency <= '0;
-    end else if (marker_accepted) begin
-      measuring <= 1'b1;
-      latency_count <= 16'd1;
-    end else if (measuring) begin
-      latency_count <= latency_count + 1'b1;
-      if (first_result) begin
-        measuring <= 1'b0;
-        marker_latency <= latency_count + 1'b1;
+    end else begin
+      older_waiting <= older_waiting_next;
+      newer_waiting <= newer_waiting_next;
+      older_count <= older_count_next;
+      newer_count <= newer_count_next;
+      if (first_result && older_waiting) begin
+        marker_latency <= older_count + 16'd1;
       end
     end
   end
@@ -199,7 +256,7 @@ module shot_sequencer (
       status_done <= done;
       status_missed <= missed_error;
       status_align_error <= combiner_align_error & settled;
-      status_cut_error <= combiner_cut_error & settled;
+      status_cut_error <= (combiner_cut_error & settled) | dropped_error;
       status_shot_count <= settled ? combiner_shots : '0;
       status_missed_count <= missed_count;
       status_marker_latency <= marker_latency;

@@ -129,18 +129,19 @@ module tone_cic (
     logic [16:0] delayed_high;
     logic [16:0] difference_high;
 
-    assign low_total = {1'b0, comb_low[stage], 1'b1} + {1'b0, ~delayed_low, 1'b1};
-    assign high_total = {comb_high[stage], 1'b1} + {~delayed_high, carry};
+    // the first sample of a shot subtracts zero
+    // The previous shot's strobes go on until this one, so the delay holds no sample to clear.
+    assign low_total = {1'b0, comb_low[stage], 1'b1} + {1'b0, ~delayed_low | {18{clear_comb[stage]}}, 1'b1};
+    assign high_total = {comb_high[stage], 1'b1} + {~delayed_high | {17{clear_comb[stage + 1]}}, carry};
 
-    // the delay is zeroed at the slot before the first sample of a shot
     always_ff @(posedge comb_clk[stage]) begin
-      delayed_low <= clear_comb[stage] ? '0 : comb_low[stage];
+      delayed_low <= comb_low[stage];
       difference_low <= low_total[18:1];
       carry <= low_total[19];
     end
 
     always_ff @(posedge comb_clk[stage + 1]) begin
-      delayed_high <= clear_comb[stage + 1] ? '0 : comb_high[stage];
+      delayed_high <= comb_high[stage];
       difference_high <= high_total[17:1];
     end
 
