@@ -41,7 +41,8 @@
       "+test=quiet",
       "+test=flush",
       "+test=capture",
-      "+test=timing"
+      "+test=timing",
+      "+test=distance"
     ]
   },
   "macros": [],

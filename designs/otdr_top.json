@@ -68,7 +68,8 @@
       "+test=markers",
       "+test=mean",
       "+test=zero",
-      "+test=refuse"
+      "+test=refuse",
+      "+test=cut"
     ]
   },
   "macros": [

@@ -116,7 +116,7 @@ def write_hex(path, words, digits):
             handle.write(f"{int(word):0{digits}X}\n")
 
 
-def write_case(folder, otdr, writes, samples_x, samples_y, withheld):
+def write_case(folder, otdr, writes, samples_x, samples_y, withheld, delays=()):
     folder.mkdir(parents=True, exist_ok=True)
     config = [address << 32 | data for address, data in writes] + [(1 << 48) - 1]
     write_hex(folder / "config.hex", config, 12)
@@ -132,6 +132,8 @@ def write_case(folder, otdr, writes, samples_x, samples_y, withheld):
     info[5] = otdr.missed_count
     info[6] = otdr.chips
     info[7] = otdr.status()
+    for block, delay in enumerate(delays):
+        info[8 + block] = delay
     write_hex(folder / "info.hex", info, 8)
 
 
@@ -188,19 +190,20 @@ def write_tone_case(folder, chips, codes, stim):
 
 
 def acquisition(otdr, folder, chips, codes, stim, shots, period, window=0, mean_shift=4,
-                recips=RECIPS, withheld=()):
+                recips=RECIPS, withheld=(), delays=None):
     writes = config_writes(chips, codes, shots, period, window, mean_shift, recips)
     for address, data in writes:
         assert otdr.write(address, data) == model.OKAY
     samples_x, samples_y = stim
     assert len(samples_x) == 2 * period * (shots + 1)
-    assert otdr.acquire(samples_x, samples_y, withheld) == model.OKAY
-    write_case(folder, otdr, writes, samples_x, samples_y, list(withheld))
+    assert otdr.acquire(samples_x, samples_y, withheld, delays=delays) == model.OKAY
+    write_case(folder, otdr, writes, samples_x, samples_y, list(withheld), delays or ())
     return otdr
 
 
 # cases
-# info words 8 to 15 are zero in every case. window runs after workload and
+# info word 8 + k is the marker delay of block k, or 0 for the bench's own.
+# window runs after workload and
 # zero_b after zero, with no reset between them, to check that a first shot
 # overwrites the old means and averages.
 
@@ -236,6 +239,20 @@ def make_cases(output, chips):
     missed = stimulus(4, 8512, seed=23, **signal)
     acquisition(model.Otdr(chips, fill), output / "missed", chips, codes, missed, 3, 8512,
                 withheld=(2,))
+
+    # the second marker cuts the first shot 12 window bins before its end, and the
+    # last shot ends about 200 cycles before its trigger times out
+    period = 8 * (4 + chips + model.WINDOW_BINS) + 256
+    stale = stimulus(2, period, seed=29, **signal)
+    acquisition(model.Otdr(chips, fill), output / "stale", chips, codes, stale, 1, period,
+                window=4, delays=[256 + 8 * 12 + 3, 3])
+
+    # the second marker comes one cycle earlier in its window, so the first shot
+    # lasts PERIOD - 1 cycles
+    period = 8 * (1 + chips + model.WINDOW_BINS)
+    odd = stimulus(2, period, seed=31, **signal)
+    acquisition(model.Otdr(chips, fill), output / "odd", chips, codes, odd, 1, period,
+                window=1, delays=[20, 19])
 
 
 def main():

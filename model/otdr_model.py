@@ -140,13 +140,19 @@ class Combiner:
     def start(self):
         self.lfsr = LFSR_SEED
         self.shots = 0
-        self.first = True
+        self.written = np.zeros(WINDOW_BINS, dtype=bool)
         self.cut_error = False
 
     def shot(self, results, window, mean_shift, recips, delivered=None):
         # results[tone][stream][n] with streams XI, XQ, YI, YQ
         if delivered is None:
             delivered = window + WINDOW_BINS
+
+        # a shot with no result never reaches the combiner
+        if delivered == 0:
+            self.cut_error = True
+            return
+
         mask = (1 << mean_shift) - 1
         streams = [[list(map(int, results[c // 2][2 * (c % 2) + part][:delivered])) for part in (0, 1)]
                    for c in range(CHANNELS)]
@@ -162,7 +168,7 @@ class Combiner:
                 p = power(streams[c][0][n], streams[c][1][n])
                 dither = self.lfsr & mask
                 self.lfsr = lfsr_next(self.lfsr)
-                if self.first:
+                if not self.written[b]:
                     mean = p
                 else:
                     mean = mean_update(int(self.means[b, c]), p, mean_shift, dither)
@@ -171,13 +177,13 @@ class Combiner:
                 weighted_sum += w * p
                 weight_sum += w
             v = normalize(weighted_sum, weight_sum)
-            if self.first:
+            if not self.written[b]:
                 self.averages[b] = v
             else:
                 self.averages[b] = (int(self.averages[b]) + v) & 0xFFFFFFFF
+            self.written[b] = True
 
         self.shots += 1
-        self.first = False
 
     def trace_word(self, address, pair):
         b = address & 0x3FF
@@ -345,8 +351,12 @@ class Otdr:
                 self.missed_error = True
         return accepted
 
-    def run(self, samples_x, samples_y, withheld=(), delay=20, markers=None):
+    def run(self, samples_x, samples_y, withheld=(), delay=20, markers=None, delays=None):
+        # with delays, block k carries the marker delays[k] cycles after trigger k and
+        # its shot's samples start at the block
         assert self.busy
+        if delays is not None:
+            markers = [k * self.period + delays[k] for k in range(self.shots + 1) if k not in withheld]
         if markers is None:
             markers = [k * self.period + delay for k in range(self.shots + 1) if k not in withheld]
         accepted = self.accepted_markers(markers)
@@ -355,15 +365,17 @@ class Otdr:
             self.marker_latency = self.tone_latency + 4
 
         for index, marker in enumerate(accepted):
-            shot_x = shot_samples(samples_x, 2 * (marker - delay))
-            shot_y = shot_samples(samples_y, 2 * (marker - delay))
-            # a result whose samples run past the next marker is undefined, so it is
-            # dropped here and counts as not delivered
+            first = marker - delay
+            if delays is not None:
+                first = (marker - 1) // self.period * self.period
+            shot_x = shot_samples(samples_x, 2 * first)
+            shot_y = shot_samples(samples_y, 2 * first)
+            # a shot delivers the results whose samples all precede the next marker
             if index + 1 < len(accepted):
                 delivered = (accepted[index + 1] - marker) // 8
             else:
                 delivered = window + WINDOW_BINS
-            bins = min(delivered, window + WINDOW_BINS)
+            bins = max(1, min(delivered, window + WINDOW_BINS))
             results = [tone(shot_x, shot_y,
                             self.nco_step(t), self.code(t), self.gain(t), self.chips, bins)
                        for t in range(TONES)]
@@ -373,10 +385,10 @@ class Otdr:
         self.busy = False
         self.done = True
 
-    def acquire(self, samples_x, samples_y, withheld=(), delay=20):
+    def acquire(self, samples_x, samples_y, withheld=(), delay=20, delays=None):
         response = self.write(0x04, 1)
         if response == OKAY:
-            self.run(samples_x, samples_y, withheld, delay)
+            self.run(samples_x, samples_y, withheld, delay, delays=delays)
         return response
 
     def expect_words(self):

@@ -16,6 +16,10 @@ module otdr_tb;
   localparam int TransferLimit = 400;
   localparam int ErrorPrintLimit = 40;
 
+  // most cycles from the last shot's window bin 1023 at the combiner to done
+  // busy low and done 31 or 32 cycles after the capture, seen by the next STATUS poll
+  localparam int DoneLimit = 40;
+
   // register map
   localparam logic [15:0] AddrId = 16'h0000;
   localparam logic [15:0] AddrCtrl = 16'h0004;
@@ -172,8 +176,7 @@ module otdr_tb;
   int     play_block;
   int     play_line;
   longint extra_marker_cycle;
-  int     late_block;
-  int     late_delay;
+  int     block_delay [0:MaxBlocks-1];
 
   // host side
   int     reset_generation;
@@ -295,8 +298,8 @@ module otdr_tb;
 
   // clock and receiver
   // a trigger seen in cycle t gets its block from cycle t + receiver_delay, marker on line 0.
-  // Block late_block comes after late_delay instead, which must stay below PERIOD + receiver_delay
-  // to keep the blocks in order.
+  // A block with a block_delay above 0 comes after that instead, which must keep the blocks in
+  // order.
 
   always @(posedge clk) begin
     longint sampled_cycle;
@@ -335,7 +338,10 @@ module otdr_tb;
         first_trigger_ps = now_ps();
       last_trigger_cycle = sampled_cycle;
       if (block >= 0) begin
-        pending_cycle.push_back(sampled_cycle + (block == late_block ? late_delay : receiver_delay));
+        if (block < MaxBlocks && block_delay[block] > 0)
+          pending_cycle.push_back(sampled_cycle + block_delay[block]);
+        else
+          pending_cycle.push_back(sampled_cycle + receiver_delay);
         pending_block.push_back(block);
       end
     end
@@ -914,6 +920,8 @@ module otdr_tb;
     stim_blocks = int'(case_info[0]);
     stim_period = int'(case_info[1]);
     withheld_block = (case_info[4] == 32'hFFFFFFFF) ? -1 : int'(case_info[4]);
+    for (int block = 0; block < MaxBlocks; block++)
+      block_delay[block] = (block < 8) ? int'(case_info[8 + block]) : 0;
     if (stim_blocks * stim_period > StimDepth || stim_blocks > MaxBlocks)
       report_error($sformatf("case %s is larger than the bench holds", name));
     if (int'(case_info[6]) != code_chips)
@@ -1959,12 +1967,11 @@ module otdr_tb;
     reg_check(AddrShotCount, case_info[3], "marker after done");
 
     // a late marker, then an early one, whose first bin cuts the first shot's window
-    late_block = 0;
-    late_delay = int'(shadow[AddrPeriod]) / 2;
+    block_delay[0] = int'(shadow[AddrPeriod]) / 2;
     program_case();
     start_acquisition(RespOkay);
     wait_done("window cut", status);
-    late_block = -1;
+    block_delay[0] = 0;
     if (status != 32'h12)
       report_error($sformatf("window cut: STATUS 0x%08h, expected done and window cut 0x00000012", status));
     reg_check(AddrShotCount, case_info[3], "window cut");
@@ -2062,6 +2069,116 @@ module otdr_tb;
     check_reset_values("after the largest window");
   endtask
 
+  // one acquisition of the programmed settings, polled to its end. Busy must fall within
+  // DoneLimit cycles of the last shot's window bin 1023 reaching the combiner. An acquisition
+  // that never ends is cut by rst_n, so that the next one is judged on its own.
+  task automatic timed_acquisition(input string label, input logic [31:0] expected_status,
+                                   input int expected_shots);
+    transfer_t result;
+    int last;
+    int window;
+    longint deadline_ps;
+    longint last_bin_ps;
+    longint done_cycles;
+
+    last = int'(shadow[AddrShots][15:0]);
+    window = int'(shadow[AddrWindow]);
+    start_acquisition(RespOkay);
+    deadline_ps = first_trigger_ps + longint'((last + 1) * int'(shadow[AddrPeriod]) + ToneLatency + 4 +
+                                              8 * (window + code_chips + WindowBins) + DoneLimit + 200) * period_ps;
+    do begin
+      axi_read(AddrStatus, result);
+      if (now_ps() > deadline_ps) begin
+        report_error($sformatf("%s: acquisition not ended, STATUS 0x%08h", label, result.data));
+        reg_check(AddrShotCount, 32'(expected_shots), label);
+        reg_check(AddrMarkerLatency, 32'(ToneLatency + 4), label);
+        core_reset(ResetCycles);
+        return;
+      end
+    end while (!(result.data[StatusDone] && !result.data[StatusBusy]));
+
+    last_bin_ps = marker_capture_ps[last] + longint'(ToneLatency + 4 + 8 * (window + code_chips + WindowBins - 1)) *
+                  period_ps;
+    done_cycles = (result.taken_ps - last_bin_ps) / period_ps;
+    $display("  %s: done %0d cycles after window bin 1023 of the last shot reached the combiner", label, done_cycles);
+    if (done_cycles < 0 || done_cycles > DoneLimit)
+      report_error($sformatf("%s: done %0d cycles after the last shot's window bin 1023, expected 0 to %0d", label,
+                             done_cycles, DoneLimit));
+    if (result.data != expected_status)
+      report_error($sformatf("%s: STATUS 0x%08h, expected 0x%08h", label, result.data, expected_status));
+    reg_check(AddrShotCount, 32'(expected_shots), label);
+    reg_check(AddrMissedCount, 32'h0, label);
+    reg_check(AddrMarkerLatency, 32'(ToneLatency + 4), label);
+  endtask
+
+  // trace and the means of every pair for some window bins
+  task automatic check_bins(input string label, input int first, input int count);
+    logic [31:0] data;
+    longint cycles;
+    int bad;
+    bad = 0;
+    for (int bin = first; bin < first + count; bin++) begin
+      trace_read(AddrTrace + 16'(4 * bin), data, cycles);
+      if (data !== case_expect[bin]) begin
+        if (bad < 8)
+          report_error($sformatf("%s: TRACE %0d is 0x%08h, model 0x%08h", label, bin, data, case_expect[bin]));
+        bad++;
+      end
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      reg_write(AddrTracePair, 32'(pair));
+      for (int bin = first; bin < first + count; bin++) begin
+        trace_read(AddrMeans + 16'(4 * bin), data, cycles);
+        if (data !== case_expect[1024 + 4 * bin + pair]) begin
+          if (bad < 8)
+            report_error($sformatf("%s: MEANS %0d pair %0d is 0x%08h, model 0x%08h", label, bin, pair, data,
+                                   case_expect[1024 + 4 * bin + pair]));
+          bad++;
+        end
+      end
+    end
+    $display("  %s: trace and means of bins %0d to %0d compared, %0d words differ", label, first,
+             first + count - 1, bad);
+  endtask
+
+  task automatic run_cut();
+    int distances [2];
+    int to_end [2];
+    int shots [2];
+
+    $display("CHECK cut: end of an acquisition, MARKER_LATENCY and window bins after markers",
+             " closer than a window");
+
+    // the second marker one cycle earlier in its window, at the shortest PERIOD
+    load_case("odd");
+    program_case();
+    timed_acquisition("first shot of PERIOD - 1 cycles", case_info[7], int'(case_info[3]));
+    check_bins("first shot of PERIOD - 1 cycles", 0, 16);
+    check_bins("first shot of PERIOD - 1 cycles", 1016, 8);
+
+    // the first shot is cut 12 window bins early, and the bins that it did not reach must not
+    // keep the words of the acquisition before. Its PERIOD ends about 200 cycles after the
+    // last shot, which busy must not wait for.
+    load_case("stale");
+    program_case();
+    timed_acquisition("cut first shot", case_info[7], int'(case_info[3]));
+    check_bins("cut first shot", 0, 8);
+    check_bins("cut first shot", 1004, 20);
+
+    // markers in neighbouring windows, the first to_end cycles before the end of its own. A
+    // shot of fewer than 8 cycles has no result and is not counted.
+    distances = '{3, 13};
+    to_end = '{0, 5};
+    shots = '{1, 2};
+    load_case("phase");
+    foreach (distances[k]) begin
+      program_case();
+      block_delay[0] = int'(shadow[AddrPeriod]) - to_end[k];
+      block_delay[1] = distances[k] - to_end[k];
+      timed_acquisition($sformatf("markers %0d cycles apart", distances[k]), 32'h12, shots[k]);
+    end
+  endtask
+
   // main
 
   initial begin
@@ -2114,8 +2231,8 @@ module otdr_tb;
     play_block = -1;
     play_line = 0;
     extra_marker_cycle = -1;
-    late_block = -1;
-    late_delay = 0;
+    for (int block = 0; block < MaxBlocks; block++)
+      block_delay[block] = 0;
     stim_blocks = 0;
     stim_period = 1;
     withheld_block = -1;
@@ -2172,7 +2289,7 @@ module otdr_tb;
     shadow_reset();
 
     case (test_name)
-      "workload", "axi", "trace", "markers", "zero", "refuse": watchdog_cycles = 2_000_000;
+      "workload", "axi", "trace", "markers", "zero", "refuse", "cut": watchdog_cycles = 2_000_000;
       default: watchdog_cycles = 4_000_000;
     endcase
 
@@ -2216,6 +2333,7 @@ module otdr_tb;
       "mean": run_mean();
       "zero": run_zero();
       "refuse": run_refuse();
+      "cut": run_cut();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 

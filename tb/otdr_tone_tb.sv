@@ -94,6 +94,13 @@ module otdr_tone_tb;
   longint last_checked_edge = -1;
   int     bad_intervals = 0;
 
+  // exact slots
+  // Result n of a shot is due ToneLatency + 1 + 8n edges after its marker when
+  // samples 0 to 8n + 7 all precede the next marker, and nothing else is due.
+  bit     exact = 0;
+  shot_t  recent [$];
+  longint exact_last_valid = -1;
+
   function automatic string fields(logic [79:0] word);
     return $sformatf("YQ %05h YI %05h XQ %05h XI %05h", word[79:60], word[59:40], word[39:20],
                      word[19:0]);
@@ -114,7 +121,7 @@ module otdr_tone_tb;
 
     if (!rst_n && edges - reset_edge >= 2) begin
       if (res_valid || res_first) fail("result flags high in reset");
-    end else if (rst_n && edges - reset_edge >= 2) begin
+    end else if (rst_n && edges - reset_edge >= 2 && !exact) begin
       if (res_first && !res_valid) fail("first flag without a valid result");
 
       if (res_valid) begin
@@ -166,6 +173,56 @@ module otdr_tone_tb;
     end
   end
 
+  always @(posedge clk) begin
+    int     shot;
+    int     result;
+    longint offset;
+    longint distance;
+
+    if (exact && rst_n && edges - reset_edge >= 2) begin
+      while (recent.size() > 1 && edges > recent[1].marker_edge + ToneLatency + 1)
+        void'(recent.pop_front());
+
+      shot = -1;
+      result = 0;
+      foreach (recent[k]) begin
+        offset = edges - recent[k].marker_edge - (ToneLatency + 1);
+        distance = (k + 1 < recent.size()) ? recent[k + 1].marker_edge - recent[k].marker_edge : -1;
+        if (offset >= 0 && offset % 8 == 0 && (distance < 0 || offset + 8 <= distance)) begin
+          shot = k;
+          result = int'(offset / 8);
+        end
+      end
+
+      if (res_valid) begin
+        if (exact_last_valid >= 0 && edges - exact_last_valid < 8) begin
+          bad_intervals++;
+          fail($sformatf("results %0d cycles apart", edges - exact_last_valid));
+        end
+        exact_last_valid = edges;
+      end
+
+      if (shot < 0) begin
+        if (res_valid || res_first)
+          fail($sformatf("res_valid %b res_first %b with no result due (%0d cycles after the last marker)",
+                         res_valid, res_first, recent.size() == 0 ? -1 : edges - recent[$].marker_edge));
+      end else begin
+        distance = (shot + 1 < recent.size()) ? recent[shot + 1].marker_edge - recent[shot].marker_edge : -1;
+        if (!res_valid)
+          fail($sformatf("result %0d of a shot of %0d cycles missing from its slot", result, distance));
+        if (res_first != (result == 0))
+          fail($sformatf("res_first %b with result %0d of a shot of %0d cycles", res_first, result, distance));
+        if (res_valid && result < recent[shot].count) begin
+          if (res_data !== model_word(recent[shot].base + result))
+            fail($sformatf("result %0d of a shot of %0d cycles: %s, model %s", result, distance,
+                           fields(res_data), fields(model_word(recent[shot].base + result))));
+          checked++;
+          last_checked_edge = edges;
+        end
+      end
+    end
+  end
+
   // stimulus
   task automatic clocks(int count);
     repeat (count) @(posedge clk);
@@ -182,9 +239,11 @@ module otdr_tone_tb;
     rst_n = 1'b0;
     reset_edge = edges;
     pending.delete();
+    recent.delete();
     in_shot = 0;
     armed = 0;
     last_valid = -1;
+    exact_last_valid = -1;
   endtask
 
   task automatic reset(int length);
@@ -223,6 +282,7 @@ module otdr_tone_tb;
     shot.length = length;
     shot.marker_edge = edges;
     pending.push_back(shot);
+    recent.push_back(shot);
     expected += check;
     armed = 1;
     if (first_marker_edge < 0) first_marker_edge = shot.marker_edge;
@@ -322,21 +382,39 @@ module otdr_tone_tb;
   endtask
 
   // shots shorter than the case's blocks, back to back
-  // After a shot whose length is not a multiple of 8, the results that leave the
-  // tone after the next marker is taken are undefined, so they are counted and
-  // not compared.
   task automatic run_timing();
     int lengths [7] = '{8 * 40, 8 * 60, 8 * 40 + 3, 8 * 33, 8 * 200, 8 * 33 + 5, 8 * 41};
-    int compared;
+    exact = 1;
     configure(2);
     reset(ResetCycles);
     idle(1);
-    foreach (lengths[k]) begin
-      if (lengths[k] % 8 == 0) compared = lengths[k] / 8;
-      else compared = (lengths[k] - ToneLatency + 7) / 8;
-      play(2, k % Blocks, lengths[k], compared);
-    end
+    foreach (lengths[k])
+      play(2, k % Blocks, lengths[k], lengths[k] / 8);
     play(2, 1, Period, Results);
+    idle(8 * 8);
+  endtask
+
+  // markers at every distance mod 8 from one cycle up, each shot first followed
+  // by a long one, then in a row so that several shots are in the pipeline
+  task automatic run_distance();
+    int lengths [$];
+    lengths = '{625, 8 * 40, 871, 8 * 40};
+    for (int residue = 1; residue < 8; residue++)
+      lengths = {lengths, 8 * 40 + residue, 8 * 40};
+    for (int length = 1; length <= 30; length++)
+      lengths = {lengths, length, 8 * 40};
+    lengths = {lengths, 625, 1, 871};
+    for (int length = 2; length <= 30; length++)
+      lengths.push_back(length);
+    lengths = {lengths, 8 * 77 + 7, 8 * 2 + 7, 8 * 108 + 1};
+
+    exact = 1;
+    configure(1);
+    reset(ResetCycles);
+    idle(1);
+    foreach (lengths[k])
+      play(1, k % Blocks, lengths[k], lengths[k] / 8);
+    play(1, 0, Period, Results);
     idle(8 * 8);
   endtask
 
@@ -360,6 +438,7 @@ module otdr_tone_tb;
       "flush":    run_flush();
       "capture":  run_capture();
       "timing":   run_timing();
+      "distance": run_distance();
       default:    fail({"unknown test ", test});
     endcase
 

@@ -342,6 +342,28 @@ def test_window_cut():
     assert otdr.read(0x10)[1] == 0
 
 
+def test_cut_first_shot_leaves_no_earlier_words():
+    words = []
+    for fill_seed in (None, 1, 2):
+        otdr, codes = configured(fill_seed=fill_seed, shots=1, period=8448)
+        samples = signal(codes, 2, 8448)
+        assert otdr.acquire(*samples, delays=[8 * 12 + 3, 3]) == model.OKAY
+        assert otdr.status() == 0x12
+        assert otdr.read(0x0C)[1] == 2
+        words.append(otdr.expect_words())
+    assert words[0] == words[1] == words[2]
+
+
+@pytest.mark.parametrize("distance, shots", [(1, 1), (7, 1), (8, 2), (13, 2)])
+def test_markers_closer_than_the_window(distance, shots):
+    otdr, codes = configured(shots=1, period=8448)
+    samples = signal(codes, 2, 8448)
+    assert otdr.acquire(*samples, delays=[8448, distance]) == model.OKAY
+    assert otdr.status() == 0x12
+    assert otdr.read(0x0C)[1] == shots
+    assert otdr.read(0x1C)[1] == 36
+
+
 def test_marker_without_trigger_is_ignored():
     otdr, codes = configured(shots=1, period=8448)
     samples = signal(codes, 2, 8448)
