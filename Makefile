@@ -50,6 +50,29 @@ check-floorplan-refuses-%: place-%
 	  grep "FAIL" build/$*/logs/check_refuses.log; \
 	fi
 
+# The check must refuse the combiner with its west mean column turned to R0, with a cell and
+# the average column inside keep-outs, and with settings that halve the keep-out.
+check-macros-refuses-otdr_combiner: pdn-otdr_combiner
+	for fault in orientation keepout; do \
+	  LEVEL=otdr_combiner SETTINGS=flow/settings/otdr_combiner.mk FAULT=$$fault ODB=build/otdr_combiner/3_pdn.odb \
+	    OUT=build/otdr_combiner/planted_$$fault.odb $(OPENROAD) scripts/plant_floorplan_faults.tcl \
+	    > build/otdr_combiner/logs/plant_$$fault.log 2>&1 || { tail -5 build/otdr_combiner/logs/plant_$$fault.log; exit 1; }; \
+	  if LEVEL=otdr_combiner SETTINGS=flow/settings/otdr_combiner.mk ODB=build/otdr_combiner/planted_$$fault.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/otdr_combiner/logs/check_refuses_$$fault.log 2>&1; then \
+	    echo "check_floorplan passed a wrong macro $$fault"; exit 1; \
+	  fi; \
+	done
+	grep -E "^FAIL: mean_bank.* \(R0\) faces its pins" build/otdr_combiner/logs/check_refuses_orientation.log
+	grep "^FAIL: fakeram_256x128: 4 macros with west pins face 0" build/otdr_combiner/logs/check_refuses_orientation.log
+	grep -E "^FAIL: mean_bank.* no cell \(1\)" build/otdr_combiner/logs/check_refuses_keepout.log
+	grep -E "^FAIL: average_bank.* no other macro \(1\)" build/otdr_combiner/logs/check_refuses_keepout.log
+	sed 's/^FLOORPLAN_MACRO_HALO *=.*/FLOORPLAN_MACRO_HALO = 0.27/' flow/settings/otdr_combiner.mk > build/otdr_combiner/wrong_halo.mk
+	if LEVEL=otdr_combiner SETTINGS=build/otdr_combiner/wrong_halo.mk ODB=build/otdr_combiner/3_pdn.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/otdr_combiner/logs/check_refuses_halo.log 2>&1; then \
+	  echo "check_floorplan passed a keep-out of 0.27 um in the settings"; exit 1; \
+	fi
+	grep "^FAIL: macro keep-out of 0.27 um in the settings" build/otdr_combiner/logs/check_refuses_halo.log
+
 images: $(addprefix place-,$(LEVELS))
 	for level in $(LEVELS); do cp build/$$level/5_dpl.png doc/images/$${level}_placed.png; done
 
@@ -93,7 +116,8 @@ signoff-level-%:
 
 PROJECT_CHECKS := scan-shift-otdr_tone scan-shift-otdr_combiner scan-shift-otdr_top scan-shift-refuses \
   xcheck xcheck-refuses check-targets check-targets-refuses flat-timing flat-timing-refuses \
-  bus-layers-refuses latency latency-netlist latency-refuses check-handoff check-handoff-refuses
+  bus-layers-refuses latency latency-netlist latency-refuses check-handoff check-handoff-refuses \
+  check-floorplan-otdr_combiner
 
 project-checks:
 	status=0; \
@@ -115,7 +139,7 @@ test-function:
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci/$$level || exit 1; \
 	done
 
-test-flow: gpl-otdr_tone check-supplies-refuses-otdr_tone synth-otdr_combiner synth-otdr_top
+test-flow: gpl-otdr_tone check-supplies-refuses-otdr_tone pdn-otdr_combiner check-macros-refuses-otdr_combiner synth-otdr_top
 	LEVEL=otdr_tone SETTINGS=flow/settings/otdr_tone.mk ODB=build/otdr_tone/4_gpl.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	sed 's/^FLOORPLAN_UTILIZATION *=.*/FLOORPLAN_UTILIZATION = 70/' flow/settings/otdr_tone.mk > build/otdr_tone/wrong_settings.mk
@@ -125,6 +149,8 @@ test-flow: gpl-otdr_tone check-supplies-refuses-otdr_tone synth-otdr_combiner sy
 	else \
 	  grep "FAIL" build/otdr_tone/logs/check_refuses.log; \
 	fi
+	LEVEL=otdr_combiner SETTINGS=flow/settings/otdr_combiner.mk ODB=build/otdr_combiner/3_pdn.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 
 test-early: test-flow
 	signoff run signoff/otdr_tone.toml --early build/otdr_tone/4_gpl.odb -j $(SIGNOFF_CORES) --out build/ci/early_otdr_tone

@@ -17,9 +17,11 @@ FLAT_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 # flat timing of the routed levels
 # The inputs are those that the sign-off runs of the three levels export. The four
 # sessions, one mode at one corner each, run side by side unless FLAT_JOBS says otherwise.
+# A session that misses still writes its figures, so the summary is written before the
+# target fails.
 flat-timing: bus-layers
-	$(FLAT_MAKE) -j$(FLAT_JOBS) flat-sessions
-	tclsh scripts/flat_summary.tcl $(FLAT_OUTPUT) $(FLAT_SUMMARY) $(FLAT_OUTPUT)/bus_layers.tsv
+	$(FLAT_MAKE) -k -j$(FLAT_JOBS) flat-sessions; sessions=$$?; \
+	tclsh scripts/flat_summary.tcl $(FLAT_OUTPUT) $(FLAT_SUMMARY) $(FLAT_OUTPUT)/bus_layers.tsv && test $$sessions = 0
 
 flat-sessions: $(addprefix flat-session-,$(FLAT_SESSIONS))
 
@@ -51,8 +53,9 @@ flat-timing-eco:
 	    > build/flat/eco/input/$$level/source.txt; \
 	done
 	$(FLAT_MAKE) bus-layers FLAT_OUTPUT=build/flat/eco/timing
-	$(FLAT_MAKE) -j$(FLAT_JOBS) flat-sessions FLAT_INPUT=build/flat/eco/input FLAT_OUTPUT=build/flat/eco/timing FLAT_CLOCKS=propagated
-	tclsh scripts/flat_summary.tcl build/flat/eco/timing $(FLAT_ECO_SUMMARY) build/flat/eco/timing/bus_layers.tsv
+	$(FLAT_MAKE) -k -j$(FLAT_JOBS) flat-sessions FLAT_INPUT=build/flat/eco/input FLAT_OUTPUT=build/flat/eco/timing FLAT_CLOCKS=propagated; \
+	sessions=$$?; \
+	tclsh scripts/flat_summary.tcl build/flat/eco/timing $(FLAT_ECO_SUMMARY) build/flat/eco/timing/bus_layers.tsv && test $$sessions = 0
 
 # flat timing of the placed levels
 # The placed databases, as they stand, give netlists and estimated parasitics in the same
@@ -63,11 +66,14 @@ flat-timing-placed:
 	  LEVEL=$$level FLAT_INPUT=build/flat/placed $(FLAT_OPENROAD) scripts/flat_placed_views.tcl \
 	    > build/flat/placed/$$level.views.log 2>&1 || { tail -5 build/flat/placed/$$level.views.log; exit 1; }; \
 	done
-	$(FLAT_MAKE) -j$(FLAT_JOBS) flat-sessions FLAT_INPUT=build/flat/placed FLAT_OUTPUT=build/flat/placed/timing FLAT_CLOCKS=ideal
-	tclsh scripts/flat_summary.tcl build/flat/placed/timing $(FLAT_PLACED_SUMMARY)
+	$(FLAT_MAKE) -k -j$(FLAT_JOBS) flat-sessions FLAT_INPUT=build/flat/placed FLAT_OUTPUT=build/flat/placed/timing FLAT_CLOCKS=ideal; \
+	sessions=$$?; \
+	tclsh scripts/flat_summary.tcl build/flat/placed/timing $(FLAT_PLACED_SUMMARY) && test $$sessions = 0
 
-# The flat timing must refuse a combiner SPEF that stops after its first thousand nets, and
-# constraints whose exception names hierarchical pins as endpoints.
+# The flat timing must refuse a combiner SPEF that stops after its first thousand nets,
+# constraints whose exception names hierarchical pins as endpoints, output delays on
+# tx_trigger that no path meets (1.4 ns for setup and -1.4 ns for hold), and the SE pin of
+# one tone clock gate held at 1 in shift mode.
 flat-timing-refuses:
 	rm -rf build/flat/refuses
 	for level in $(FLAT_LEVELS); do \
@@ -96,6 +102,23 @@ flat-timing-refuses:
 	  echo "flat timing passed with an exception on hierarchical endpoints that it drops"; exit 1; \
 	fi
 	grep "was dropped in the flat design" build/flat/refuses/endpoint.log
+	{ cat constraints/otdr_top.func.sdc; \
+	  echo 'set_output_delay {*}$$trigger_clock -max 1400 [get_ports tx_trigger]'; \
+	  echo 'set_output_delay {*}$$trigger_clock -min -1400 [get_ports tx_trigger]'; } > build/flat/refuses/miss.sdc
+	if MODE=func CORNER=SS FLAT_INPUT=$(FLAT_INPUT) FLAT_OUTPUT=build/flat/refuses/miss \
+	  FLAT_SDC=build/flat/refuses/miss.sdc $(FLAT_STA) scripts/flat_timing.tcl > build/flat/refuses/miss.log 2>&1; then \
+	  echo "flat timing passed a setup and a hold miss at tx_trigger"; exit 1; \
+	fi
+	grep -E "setup slack -[0-9.]+ ps at tx_trigger" build/flat/refuses/miss.log
+	grep -E "hold slack -[0-9.]+ ps at tx_trigger" build/flat/refuses/miss.log
+	{ cat constraints/otdr_top.shift.sdc; \
+	  echo 'set_case_analysis 1 [get_pins -of_objects [lindex [get_cells -filter "ref_name =~ ICG*" u_tone0/*] 0] -filter "name == SE"]'; \
+	} > build/flat/refuses/held_gate.sdc
+	if MODE=shift CORNER=FF FLAT_INPUT=$(FLAT_INPUT) FLAT_OUTPUT=build/flat/refuses/held_gate \
+	  FLAT_SDC=build/flat/refuses/held_gate.sdc $(FLAT_STA) scripts/flat_timing.tcl > build/flat/refuses/held_gate.log 2>&1; then \
+	  echo "flat timing passed a tone clock gate whose SE is held at 1 in shift mode"; exit 1; \
+	fi
+	grep "register clock pins receive a clock without both edges" build/flat/refuses/held_gate.log
 
 # The bus check must refuse a copy of the top in which a partition output drives a partition input.
 bus-layers-refuses:

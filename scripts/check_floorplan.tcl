@@ -33,9 +33,12 @@ proc box_of {object} {
 }
 
 # utilization
+# Before placement the floorplan holds the synthesized cells, and the core is sized for their
+# area after the growth of FLOORPLAN_GROWTH that placement's repair brings.
 set cell_area 0.0
 set macros {}
 set macro_area 0.0
+set placed_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight])}]
@@ -44,24 +47,34 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
     set cell_area [expr {$cell_area + $area}]
+    if {[$inst isPlaced]} { incr placed_cells }
   }
 }
+set growth 1.0
+if {!$placed_cells} { set growth $setting(FLOORPLAN_GROWTH) }
 set core_area [expr {[$core dx] * double([$core dy])}]
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set utilization [expr {100.0 * $cell_area * $growth / ($core_area - $macro_area)}]
 set target $setting(FLOORPLAN_UTILIZATION)
 verdict [expr {abs($utilization - $target) <= 2.0}] \
-  [format "utilization %.1f%% against a target of %s%% (+-2 points)" $utilization $target]
+  [format "utilization %.1f%% (cell area times %s) against a target of %s%% (+-2 points)" $utilization $growth $target]
 
 # macro keep-outs and orientation
 # A macro's pins lie on its west edge in R0 and MX, and on its east edge in MY and R180. The
 # pin edge must face open core area. Each mean column faces the other across their channel,
 # so there are as many MY as R0 mean macros; the average macros face the east strip alone.
+set placed_masters [lsort -unique [lmap macro $macros {[$macro getMaster] getName}]]
+foreach master [macro_names] {
+  verdict [expr {$master in $placed_masters}] "the settings' macro $master is placed"
+}
 if {[llength $macros]} {
+  # the specification's keep-out around every SRAM
+  verdict [expr {$setting(FLOORPLAN_MACRO_HALO) == 0.54}] \
+    "macro keep-out of $setting(FLOORPLAN_MACRO_HALO) um in the settings against 0.54 um"
   set halo [expr {round($setting(FLOORPLAN_MACRO_HALO) * $unit)}]
   set rows [lmap row [$block getRows] {box_of $row}]
   set cells {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { lappend cells [box_of $inst] }
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { lappend cells [box_of $inst] }
   }
   set orientation_count [dict create]
   foreach macro $macros {
@@ -70,8 +83,12 @@ if {[llength $macros]} {
     set keepout [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
     set crossing_rows [llength [lmap row $rows {if {![overlaps $row $keepout]} continue; set row}]]
     set crossing_cells [llength [lmap cell $cells {if {![overlaps $cell $keepout]} continue; set cell}]]
-    verdict [expr {$crossing_rows == 0 && $crossing_cells == 0}] \
-      "$name keep-out of [um $halo] um holds no row ($crossing_rows) and no cell ($crossing_cells)"
+    set crossing_macros 0
+    foreach other $macros {
+      if {$other ne $macro && [overlaps [box_of $other] $keepout]} { incr crossing_macros }
+    }
+    verdict [expr {$crossing_rows == 0 && $crossing_cells == 0 && $crossing_macros == 0}] \
+      "$name keep-out of [um $halo] um holds no row ($crossing_rows), no cell ($crossing_cells) and no other macro ($crossing_macros)"
 
     set orientation [$macro getOrient]
     dict lappend orientation_count [[$macro getMaster] getName] $orientation

@@ -2,12 +2,17 @@ lassign $argv timing_dir summary_file layers_file
 set sessions {func_SS func_FF shift_SS shift_FF}
 set levels {otdr_tone otdr_combiner otdr_top}
 
-proc read_tsv {path} {
+proc read_tsv {path {columns 0}} {
   if {![file isfile $path]} { error "missing $path" }
   set file [open $path]
   set rows {}
-  foreach line [split [string trimright [read $file] \n] \n] { lappend rows [split $line \t] }
+  foreach line [split [string trimright [read $file] \n] \n] {
+    set row [split $line \t]
+    if {$columns && [llength $row] != $columns} { error "$path: line not understood: $line" }
+    lappend rows $row
+  }
   close $file
+  if {![llength $rows]} { error "$path is empty" }
   return $rows
 }
 
@@ -59,10 +64,35 @@ proc signed {value} {
   return [format %+.1f $value]
 }
 
+# A session that stopped early has no verdict line.
+set segment_header {segment bits expected setup_slack setup_start setup_end hold_slack hold_start hold_end}
+set failed {}
 foreach session $sessions {
   set facts($session) [dict create]
-  foreach row [read_tsv $timing_dir/$session/summary.tsv] { dict set facts($session) {*}[lrange $row 0 1] }
-  foreach row [lrange [read_tsv $timing_dir/$session/segments.tsv] 1 end] {
+  set failures($session) {}
+  foreach row [read_tsv $timing_dir/$session/summary.tsv 2] {
+    lassign $row key value
+    if {$key eq "failure"} { lappend failures($session) $value } else { dict set facts($session) $key $value }
+  }
+  if {![dict exists $facts($session) verdict]} { error "$session has no verdict: the session did not finish" }
+  switch [dict get $facts($session) verdict] {
+    pass {}
+    fail { lappend failed $session }
+    default { error "$session: verdict not understood: [dict get $facts($session) verdict]" }
+  }
+  if {([dict get $facts($session) verdict] eq "fail") != ([llength $failures($session)] > 0)} {
+    error "$session: the verdict and its failures disagree"
+  }
+  foreach key {setup_wns setup_tns hold_wns hold_tns} {
+    set value [dict get $facts($session) $key]
+    if {$value ne "none" && ![string is double -strict $value]} { error "$session: $key not understood: $value" }
+    if {[dict get $facts($session) verdict] eq "pass" && ($value eq "none" || $value < 0)} {
+      error "$session passes with $key $value"
+    }
+  }
+  set segment_rows [read_tsv $timing_dir/$session/segments.tsv 9]
+  if {[lindex $segment_rows 0] ne $segment_header} { error "$session: segments.tsv header not understood" }
+  foreach row [lrange $segment_rows 1 end] {
     set segment [lindex $row 0]
     set segments($session,$segment) $row
     if {$session eq "func_SS"} { lappend order $segment }
@@ -151,6 +181,22 @@ foreach session $sessions {
 }
 puts $out [table {mode corner "setup WNS (ps)" "setup TNS (ps)" "hold WNS (ps)" "hold TNS (ps)"} $rows]
 puts $out ""
+set gates [dict get $facts(shift_SS) moved_gates]
+paragraph $out "In the shift mode test_mode holds the SE pin of every clock gate at 1, and
+  OpenSTA then passes no rising clock edge through the gate. SE of each of the
+  $gates gates is therefore moved onto its ENA net for the shift sessions, so
+  the registers behind the gates and the scan hops into and out of them are
+  timed. Every session fails on negative setup or hold slack, on logic that
+  check_setup finds unclocked or unconstrained, and on a register clock pin
+  that a clock reaches without both edges."
+if {[llength $failed]} {
+  paragraph $out "Sessions that fail:"
+  foreach session $failed {
+    foreach failure $failures($session) { paragraph $out "- $session: $failure" "  " }
+  }
+} else {
+  paragraph $out "Every session passes."
+}
 paragraph $out "The twenty worst setup and hold paths of each session are in
   ``$timing_dir/MODE_CORNER/setup.rpt`` and ``hold.rpt``."
 
@@ -244,3 +290,9 @@ foreach gap $gaps {
   paragraph $out "- $gap" "  "
 }
 close $out
+
+if {[llength $failed]} {
+  foreach session $failed { puts "FAIL: $session: [join $failures($session) {; }]" }
+  exit 1
+}
+puts "flat timing: every session passes"

@@ -146,6 +146,24 @@ if {[llength $unannotated]} {
   error "[llength $unannotated] loaded drivers lack parasitics, listed in $output/unannotated.rpt"
 }
 
+# clock gates in shift mode
+# OpenSTA passes no rising clock edge through an ICG whose SE is held at 1, as test_mode holds
+# it in shift mode, so the registers behind the gates would go untimed. SE is moved onto the
+# ENA net, as in the flow's own constraint check. The move follows the annotation check,
+# because the SPEF has SE as a load of its old net.
+set moved_gates 0
+if {$mode eq "shift"} {
+  foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    set test_pin [get_pins $name/SE]
+    set test_net [get_nets -quiet -of_objects $test_pin]
+    if {[llength $test_net]} { disconnect_pin $test_net $test_pin }
+    set enable_net [get_nets -quiet -of_objects [get_pins $name/ENA]]
+    if {[llength $enable_net]} { connect_pin $enable_net $test_pin }
+    incr moved_gates
+  }
+}
+
 # constraints
 # The top's SDC is read as sign-off reads it. Before the tree is built the clocks stay
 # ideal, and the mean arrival that the port delays refer to is then zero.
@@ -165,6 +183,28 @@ if {[regexp {Warning[^\n]*is not a valid (start|end)point[^\n]*} $constraint_log
   error "an exception of $constraints was dropped in the flat design: $dropped"
 }
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+
+# unclocked and unconstrained logic
+sta::redirect_file_begin $output/check_setup.rpt
+set constrained [check_setup -verbose]
+sta::redirect_file_end
+
+# A clock that reaches a register with one edge alone, as through a gate whose SE is held at 1,
+# times none of the register's paths, and check_setup does not report it.
+set blocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]]} continue
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e29} {
+      lappend blocked [get_full_name $pin]
+      break
+    }
+  }
+}
+set report [open $output/blocked_clocks.rpt w]
+puts -nonewline $report [join $blocked \n]
+close $report
 
 # The SRAMs have a typical view only, so their delays carry 10% in place of the 5% above.
 set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
@@ -193,6 +233,7 @@ puts $summary "leaf_cells\t$leaf_cells"
 puts $summary "physical_cells\t$physical"
 puts $summary "unloaded_unannotated\t[llength $unloaded]"
 puts $summary "copies\t[dict keys $copies]"
+puts $summary "moved_gates\t$moved_gates"
 puts $summary "setup_wns\t[slack_or_none [worst_slack -max]]"
 puts $summary "setup_tns\t[format %.1f [total_negative_slack -max]]"
 puts $summary "hold_wns\t[slack_or_none [worst_slack -min]]"
@@ -200,6 +241,8 @@ puts $summary "hold_tns\t[format %.1f [total_negative_slack -min]]"
 
 foreach {side name} {max setup min hold} {
   set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 20 -endpoint_path_count 1]
+  set worst_end($name) none
+  if {[llength $ends]} { set worst_end($name) [get_full_name [get_property [lindex $ends 0] endpoint]] }
   sta::redirect_file_begin $output/$name.rpt
   sta::report_path_ends [lrange $ends 0 19]
   sta::redirect_file_end
@@ -258,10 +301,15 @@ set table [open $output/segments.tsv w]
 puts $table [join {segment bits expected setup_slack setup_start setup_end hold_slack hold_start hold_end} \t]
 foreach {segment from through to expected} $segments {
   set options [list -from [objects $from] -to [objects $to]]
-  if {[llength $through]} { lappend options -through [get_pins $through] }
+  if {[llength $through]} { lappend options -through [get_pins -quiet $through] }
   set endpoints {}
   set sides {}
   foreach side {max min} {
+    # a station that matches nothing
+    if {[lsearch -exact $options {}] >= 0} {
+      lappend sides none - -
+      continue
+    }
     set ends [find_timing_paths -path_delay $side {*}$options -sort_by_slack \
       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach end $ends { dict set endpoints [register [get_property $end endpoint]] 1 }
@@ -277,11 +325,29 @@ foreach {segment from through to expected} $segments {
   if {![dict size $endpoints]} { lappend empty $segment }
 }
 close $table
-close $summary
 
 # verdict
 # With scan_en held at 1 a segment can have no functional path, so only the functional
 # mode must time every segment.
-if {[info exists empty] && $mode eq "func"} { error "no timed path in segments $empty" }
-if {[info exists feedthroughs]} { error "feedthrough paths through $feedthroughs" }
+set failures {}
+foreach {side name} {max setup min hold} {
+  set slack [worst_slack -$side]
+  if {$slack > 1e29 || $slack < -1e29} {
+    lappend failures "no $name path is timed"
+  } elseif {$slack < 0} {
+    lappend failures [format "%s slack %.1f ps at %s" $name $slack $worst_end($name)]
+  }
+}
+if {!$constrained} {
+  lappend failures "check_setup found unclocked or unconstrained logic, listed in $output/check_setup.rpt"
+}
+if {[llength $blocked]} {
+  lappend failures "[llength $blocked] register clock pins receive a clock without both edges, listed in $output/blocked_clocks.rpt"
+}
+if {[info exists empty] && $mode eq "func"} { lappend failures "no timed path in segments $empty" }
+if {[info exists feedthroughs]} { lappend failures "feedthrough paths through $feedthroughs" }
+foreach failure $failures { puts $summary "failure\t$failure" }
+puts $summary "verdict\t[expr {[llength $failures] ? "fail" : "pass"}]"
+close $summary
+if {[llength $failures]} { error "flat timing $mode $corner fails: [join $failures {; }]" }
 puts "flat timing $mode $corner: written to $output"
