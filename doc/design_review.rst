@@ -3,7 +3,7 @@ bulwark-otdr design review
 
 The plan was reviewed against the requirements before design work started, and
 again later by a second reading of the plan. C5 and C6 were found by the
-testbenches and changed the specification, so they are entered here too. F1 to F3 come from a
+testbenches and changed the specification, and C6 the RTL as well, so they are entered here too. F1 to F3 come from a
 reading of the second floorplan (the combiner spanning both tone rows) against
 the requirements and the specification, before it was built. Each finding below gives the case
 that fails, its severity, the fix taken or the reason for none, and the test or
@@ -17,9 +17,11 @@ R1     A 16-bit mean with no fraction bits never moves for small    serious    T
        steps. At ``s`` = 8 a steady power of 200 from ``m`` = 0                so the step is unbiased with no dead zone.                   bench ``mean`` (means word by word
        gives a step of 0, and under speckle a mean of 100 settles                                                                           against the model at ``s`` = 8)
        at 8, so the weights are wrong tenfold.
-R2     The mean SRAMs are never initialized, so power-up contents   serious    The first shot of an acquisition writes ``m = p`` and        bench ``mean`` (a second acquisition
-       or an earlier acquisition at another window weight the                  ``A = v``.                                                   at another window after
-       first shots.                                                                                                                         ``workload``); gate-level runs from
+R2     The mean SRAMs are never initialized, so power-up contents   serious    The first write of each window bin in an acquisition         bench ``mean`` (a second acquisition
+       or an earlier acquisition at another window weight the                  writes ``m = p`` and ``A = v``. The combiner counts the      at another window after
+       first shots.                                                            bins written, so a bin that a cut first shot did not reach   ``workload``), bench ``cut`` (bins
+                                                                               also gets its first write.                                   that a cut first shot did not
+                                                                                                                                            reach); gate-level runs from
                                                                                                                                             random starts
 R3     Busy and the configuration lock follow the sequencer while   serious    One busy flag from the start to the end of the last shot's   bench ``trace`` (writes and starts in
        the last shot is still in the pipeline, so a write or start             window; done is that event; writes and starts while busy     every cycle of the tail are refused;
@@ -55,10 +57,12 @@ R13    M7 is vertical, so far-tone buses crossing the near tones    minor      M
        can use only the reserved third of M6.                                  vertical runs; partition M6 straps stay out of that band.
 R14    AXI budgets counted from the internal ``axi_clk`` do not     minor      AXI port delays are set against ``axi_aclk`` at its pin.     sign-off SDC and timing checks
        bound the host's view.
-C1     With one marker lost in a 10-shot acquisition the combiner   serious    The sequencer ends the acquisition when every trigger has    bench ``markers``
-       never sees its tenth shot, so done never comes and every                a marker or has timed out and the combiner has ended as
-       write is refused until ``rst_n``; the host also divides by              many shots as markers were accepted. ``SHOT_COUNT`` gives
-       the wrong shot count.                                                   the shots in the sum.
+C1     With one marker lost in a 10-shot acquisition the combiner   serious    The sequencer ends the acquisition when every trigger has    bench ``markers``, bench ``cut``
+       never sees its tenth shot, so done never comes and every                a marker or has timed out and the combiner has ended as      (markers 3 and 13 cycles apart)
+       write is refused until ``rst_n``; the host also divides by              many shots as markers were accepted. A shot that the next
+       the wrong shot count.                                                   marker follows by fewer than 8 cycles has no result, so it
+                                                                               is not counted and sets the window-cut error.
+                                                                               ``SHOT_COUNT`` gives the shots in the sum.
 C2     ``axi_aresetn`` during an acquisition clears the             serious    Only ``rst_n`` resets configuration, busy, done and errors.  bench ``reset_axi`` (acquisition
        configuration in use, so later shots are mixed with reset               ``axi_aresetn`` resets the slave and trace bridge only.      through an ``axi_aresetn`` pulse
        values, and a short done pulse is lost.                                 Done is a level held until the next start.                   matches the model, configuration
@@ -74,10 +78,11 @@ C5     At the shortest period that the start check allows, the      serious    T
        next marker reaches the tones while the last window bins                only when that sample arrives, so every result whose         phase case at the shortest period, 8
        are still in their pipeline, and a tone that stops its                  samples precede the marker is delivered.                     marker delays)
        results at the marker loses them.
-C6     A marker at a distance from the last one that is not a       minor      The specification gives those results undefined values. The  tone bench ``timing`` (shots of 323
-       multiple of 8 moves the comb strobes under the previous                 model drops them, and shot periods are multiples of 8 (R5);  and 269 cycles)
-       shot, so the results still in the tone when it is taken (37             the RTL was frozen.
-       to 39 of a 323-cycle shot) differ from the model.
+C6     A marker at a distance from the last one that is not a       serious    Each stage keeps the decimation phase of the shot whose      tone bench ``distance`` and
+       multiple of 8 moves the comb strobes under the previous                 samples it holds, and results that hold samples of the       ``timing`` (distances 1 to 871),
+       shot, so the results still in the tone when it is taken (37             next shot are dropped, so every result whose samples         bench ``cut`` (case ``odd``)
+       to 39 of a 323-cycle shot) are wrong, move or part from                 precede the marker leaves in its own slot with its value.
+       ``res_first``, or gain one too many.
 F1     With the result pins on the combiner's east edge in tone     serious    The east pins run res1, res3, res2, res0 from south to       flat timing, segments
        order (res0 south to res3 north), the far south tone's bus              north, in the order of the tones' result pins across         result.combiner0 to
        ran from y 3.5 to y 171.0 um, 326 um for res3_first, past               channel a. The worst bit of the far south bus falls to 242   result.combiner3; bus layers

@@ -83,26 +83,29 @@ address     name                    access  reset         content
 ``t`` is 0 to 3 and ``c`` is 0 to 7, channel ``c`` being tone ``c / 2`` and
 polarization X for even ``c``, Y for odd ``c``. ``CODE_LO`` holds
 chips ``min(CODE_CHIPS, 32)``-1:0 and its bits above them read 0. When
-``CODE_CHIPS`` is 32 or less, ``CODE_HI`` reads 0 and writes to it are
-accepted with no effect.
+``CODE_CHIPS`` is 32 or less, ``CODE_HI`` reads 0 and writes to it while idle
+are accepted with no effect.
+
+``SHOT_COUNT`` counts every shot that the combiner has ended, a cut shot
+included. After a window cut, the count is exact only for the bins that every
+shot reached.
 
 Responses
 ---------
 
-=======================================================  ====================  =============================
-access                                                   response              effect
-=======================================================  ====================  =============================
-read of a register or trace address                      OKAY                  data as above
-write of a RW register while idle, ``WSTRB`` = 4'hF      OKAY                  register written
-write of a RW register other than ``TRACE_PAIR`` while   SLVERR                none
-busy
-write with ``WSTRB`` other than 4'hF                     SLVERR                none
-write to ``CTRL`` with bit 0 = 0                         OKAY                  none
-write to ``CTRL`` with bit 0 = 1, start accepted         OKAY                  acquisition starts
-write to ``CTRL`` with bit 0 = 1, start refused          SLVERR                none
-write to a RO register or a trace address                SLVERR                none
-read or write of any other address                       DECERR                none, read data 0
-=======================================================  ====================  =============================
+=============================================================================  ========  ==================
+access                                                                         response  effect
+=============================================================================  ========  ==================
+read of a register or trace address                                            OKAY      data as above
+write of a RW register while idle, ``WSTRB`` = 4'hF                            OKAY      register written
+write of a RW register other than ``TRACE_PAIR`` while busy                    SLVERR    none
+write of a register or trace address with ``WSTRB`` other than 4'hF            SLVERR    none
+write to ``CTRL`` with bit 0 = 0                                               OKAY      none
+write to ``CTRL`` with bit 0 = 1, start accepted                               OKAY      acquisition starts
+write to ``CTRL`` with bit 0 = 1, start refused                                SLVERR    none
+write to a RO register or a trace address                                      SLVERR    none
+read or write of any other address                                             DECERR    none, read data 0
+=============================================================================  ========  ==================
 
 A start is refused while busy, when ``PERIOD`` is not a multiple of 8, and
 when ``8 * (WINDOW + BIN_OFFSET + 1024) > PERIOD``. An accepted start clears
@@ -114,14 +117,16 @@ AXI4-Lite protocol
 ------------------
 
 The slave takes a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are
-high and no write response is pending. It raises ``s_axi_awready`` and
+high and no write response is pending, that is from the rising edge after the
+previous write response's handshake. It raises ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle, and ``s_axi_bvalid`` in the next
 cycle, holding it until ``s_axi_bready``. It takes a read when
-``s_axi_arvalid`` is high and no read response is pending, raising
-``s_axi_arready`` for one cycle. A register read answers in the next cycle. A
-trace read answers once the combiner returns the word, within the bound given
-below. ``s_axi_rvalid`` is held until ``s_axi_rready``. Each channel has at
-most one transfer outstanding.
+``s_axi_arvalid`` is high and no read response is pending, that is from the
+rising edge after the previous read response's handshake, and raises
+``s_axi_arready`` for one cycle. A read of a register or of an unmapped
+address answers in the next cycle. A trace read answers three or four
+``axi_aclk`` cycles after its address is taken. ``s_axi_rvalid`` is held until
+``s_axi_rready``. Each channel has at most one transfer outstanding.
 
 Requests that meet
 ------------------
@@ -131,40 +136,60 @@ case                                                     outcome
 =======================================================  =========================================================
 read and write taken in the same cycle, same register    the read returns the value before the write
 read and write taken in the same cycle, other addresses  both proceed independently; their order is free
-host trace read during a bin of the schedule             the bin schedule keeps its slots; the trace read waits at
-                                                         most 16 ``clk`` cycles for a free SRAM cycle
+host trace read during a bin of the schedule             the bin schedule keeps its slots; the trace read takes
+                                                         the next free SRAM cycle, within the latency given under
+                                                         Latencies
 host trace read of a bin being accumulated               returns the word as it stands in the SRAM (specification,
                                                          trace port)
 configuration write while busy                           SLVERR, no effect
 start while busy                                         SLVERR, no effect; the running acquisition goes on
 write to ``TRACE_PAIR`` while a means read is pending    the pending read uses the value at the time the combiner
                                                          reads the SRAM; the order is free
-``axi_aresetn`` during a write or read                   the transfer is dropped, no response is given, and the
-                                                         slave is idle after the reset; registers keep their values
+``axi_aresetn`` during a write or read                   no response is given, and the slave is idle after the
+                                                         reset. A write whose handshake came before the reset took
+                                                         effect is done; only its response is dropped. Other
+                                                         transfers have no effect, and the reset changes no
+                                                         register
 ``axi_aresetn`` during a trace read                      the bridge drops the request; the combiner finishes its
                                                          read and lowers ``trace_valid``; the next trace read waits
                                                          for that and returns its own word
-``rst_n`` during any transfer                            the transfer is dropped, no response; the AXI outputs are
-                                                         low until the reset sequence ends
+``rst_n`` during any transfer                            the transfer is dropped. A response already pending is
+                                                         driven until the AXI registers are reset, and the ready
+                                                         and valid outputs are low from then until the reset
+                                                         sequence ends (specification, Resets)
 ``rst_n`` during an acquisition                          the acquisition ends, status and configuration return to
                                                          their reset values, the SRAM contents are kept
 ``axi_aresetn`` during an acquisition                    the acquisition continues and ends normally
 marker with no trigger outstanding                       ignored
 trigger with no marker within ``PERIOD`` cycles          missed shot: ``MISSED_COUNT`` + 1, missed-shot error set
 first-bin flag before the previous shot's window ends    window cut: the shot ends, window-cut error set
+accepted marker fewer than 8 cycles after the previous   the previous shot gives no result and is dropped: not in
+accepted marker                                          ``SHOT_COUNT``, window-cut error set, and the acquisition
+                                                         ends normally
 =======================================================  =========================================================
 
 Latencies
 ---------
 
-============================================================  ==========
-path                                                          clk cycles
-============================================================  ==========
-ADC pins to each tone input register                          3
-tone input register to tone ``res_first`` (``LT``)            32
-tone output register to combiner input register               2
-accepted marker in input register to combiner ``res_first``   36
-trace read request to ``trace_valid`` at the combiner         4 to 6
-============================================================  ==========
+==================================================================================================  ==========
+path                                                                                                clk cycles
+==================================================================================================  ==========
+ADC pins to each tone input register                                                                3
+tone input register to tone ``res_first`` (``LT``)                                                  32
+tone output register to combiner input register                                                     2
+accepted marker in input register to combiner ``res_first``                                         36
+trace read request to ``trace_valid`` at the combiner                                               4 to 6
+end of a trigger's window (cycle t + ``PERIOD``) to ``MISSED_COUNT`` and the missed-shot bit        3 or 4
+combiner capture of a cutting ``res_first`` to the window-cut bit                                   2 or 3
+combiner capture of window bin 1023, or of a cutting ``res_first``, to ``SHOT_COUNT``               29 or 30
+accepted marker in input register fewer than 8 cycles after the previous one to the window-cut bit  2 or 3
+combiner capture of the last shot's window bin 1023 to busy low and done                            31 or 32
+end of the last trigger's window (cycle t + ``PERIOD``) at a time-out to busy low and done          5 or 6
+==================================================================================================  ==========
 
-``MARKER_LATENCY`` reads 36 after the first accepted marker.
+Busy falls and done is set by whichever of the last two rows comes later, the
+end of the last shot or the time-out of the last trigger's window.
+
+``MARKER_LATENCY`` reads 36 after the first accepted marker. Each accepted
+marker is measured to its own shot's first result, also when the next marker
+follows it within 36 cycles.

@@ -90,12 +90,15 @@ asserted.
 
 ``rst_n`` is the block reset. The core registers are reset at the second
 ``clk`` edge after the first edge that samples ``rst_n`` low, which is the
-synchronizer's delay. One or two ``clk`` cycles later, at a ``clk`` edge on
-which ``axi_clk`` does not rise, the AXI domain enters reset. The divider
-then gives four more rising edges of ``axi_clk``, so that every AXI register
-clears while it still has a clock, and stops with ``axi_clk`` and
-``axi_aclk`` low after a complete high phase. In all, ``axi_aclk`` rises four
-to six times after ``rst_n`` is first sampled low. Once the synchronized
+synchronizer's delay. The AXI registers are reset at the second rising edge
+of ``axi_clk`` after the first edge that samples ``rst_n`` low, one or two
+``clk`` cycles after the core, and the ready and valid outputs are low from
+then until the sequence ends. That edge is the first of four rising edges of
+``axi_clk`` that the divider gives, so that every AXI register clears while it
+still has a clock, before it stops with ``axi_clk`` and ``axi_aclk`` low after
+a complete high phase. In all, ``axi_aclk`` rises four to six times after
+``rst_n`` is first sampled low, or not at all when ``rst_n`` is asserted again
+before the divider has restarted. Once the synchronized
 ``rst_n`` has been low for 12 ``clk`` cycles, the sequence is held in its
 stopped state with the divider off, which it has reached by then in any case,
 so that a sequencer that powers up in an unknown state is known before the
@@ -104,9 +107,7 @@ they are unknown until the first rising edge of ``axi_clk`` that follows the
 release. After release, the divider starts first and the AXI
 domain stays in reset for four rising edges of ``axi_clk``. The core domain is
 released together with the AXI domain, so no request that was held in an AXI
-register before the reset can reach the core. The AXI outputs
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low during the whole sequence.
+register before the reset can reach the core.
 
 ``rst_n`` resets every configuration register, the acquisition state (busy,
 done, errors and counters), the tones, the combiner and the AXI domain. The
@@ -116,10 +117,12 @@ contents of the SRAMs are not reset.
 and the trace bridge only. It passes the same two-stage synchronizer and takes
 effect at the next ``clk`` edge on which ``axi_clk`` does not rise, so the
 AXI outputs are low from the third rising edge of ``axi_aclk`` after the one
-that first sees ``axi_aresetn`` low. A transfer completed before that edge is
-dropped by the reset. Configuration, status and any acquisition in the
-core domain are not affected, so an acquisition continues through an
-``axi_aresetn`` pulse and ends normally.
+that first sees ``axi_aresetn`` low. A response still pending at that edge is
+dropped, and a write whose handshake came before it is done. After
+``axi_aresetn`` rises, the slave takes transfers from the first rising edge of
+``axi_aclk`` after the one that first sees it high. Configuration, status and
+any acquisition in the core domain are not affected, so an acquisition
+continues through an ``axi_aresetn`` pulse and ends normally.
 
 ==================  ===============================  ==========================================
 reset               minimum assertion                what must clear
@@ -218,25 +221,28 @@ Result ``n`` of a shot is the range bin ``n``. The output register holds
 ``res_data = {YQ, YI, XQ, XI}``, each ``y[n]`` of its stream at 20 bits, with
 ``res_valid`` high for one cycle and ``res_first`` high with result 0. Results
 follow every 8 cycles until the next marker. The marker travels down the
-pipeline with its sample, and every stage restarts when the marker reaches it,
-so each result of the previous shot whose samples all precede the marker is
-still delivered. With a shot period that is a multiple of 8, results ``n`` up
-to ``PERIOD / 8 - 1`` of every shot are delivered, and the first result of the
-next shot follows the last of them by 8 cycles. After a shot whose length is
-not a multiple of 8, every such result is still delivered, but those that reach
-the output register after the next marker is taken have undefined values,
-because the marker moves the decimation phase. A tone gives no result before
+pipeline with its sample, and every stage restarts when the marker reaches it
+and keeps the decimation phase of the shot whose samples it holds until then.
+Result ``n`` depends on the samples of cycles 0 to ``8n + 7`` of its shot, so
+with the next marker ``D`` cycles after the marker, results 0 to
+``floor(D / 8) - 1`` of the shot are delivered, each in its own slot and with
+its value, whatever ``D`` is. The later results of that shot hold samples of
+the next one and are dropped, so a shot shorter than 8 cycles gives no result
+and no ``res_first``, and results are never less than 8 cycles apart. With a
+shot period that is a multiple of 8, results up to ``PERIOD / 8 - 1`` of every
+shot are delivered, and the first result of the next shot follows the last of
+them by 8 cycles. A tone gives no result before
 its first marker after reset. Because the tone registers ``rst_n`` at its
 port, a marker in the first cycle after ``rst_n`` rises is ignored, and one in
 the second cycle is taken.
 
 Every clock gate of the tone is open in reset and while ``test_mode`` is 1, so
 with zero samples at the ports the CIC's combs and the correlator's partial
-sums run down to zero. ``res_data`` is then zero from the 64th rising edge of
-``clk`` at which ``rst_n`` is low (or ``test_mode`` is 1) until that state
-ends. After the reset it is undefined until the first result of the first
-marker, since the combs return to one update every 8 cycles on the
-integrators' old contents.
+sums run down to zero. ``res_data`` is then zero from rising edge
+``CODE_CHIPS`` + 27 (the 51st at 24 chips) at which ``rst_n`` is low (or
+``test_mode`` is 1) until that state ends. After the reset it is undefined
+until the first result of the first marker, since the combs return to one
+update every 8 cycles on the integrators' old contents.
 
 A signal that enters the window of range bins at distance ``d`` appears about
 ``CODE_CHIPS`` results later, one result for the CIC's delay and
@@ -275,8 +281,8 @@ Running mean
 Each channel of each window bin has a 16-bit mean ``m`` in the mean SRAMs.
 With ``s = cfg_mean_shift`` (0 to 15) and a dither ``d`` of ``s`` bits::
 
-    first shot of an acquisition:  m' = p
-    later shots:                   m' = m + ((p - m + d) >>> s)
+    first write of the bin in an acquisition:  m' = p
+    later writes:                              m' = m + ((p - m + d) >>> s)
 
 Because ``d`` lies in 0 .. 2**s - 1, the step is unbiased and ``m'`` always
 lies between ``m`` and ``p``, so no clamp is needed. The dither is the low
@@ -299,8 +305,8 @@ With ``r`` the channel's noise reciprocal ``cfg_noise_recip`` (16 bits)::
 ``v`` never exceeds the largest ``p`` of the bin. The bin's 32-bit average
 word ``A`` is then updated::
 
-    first shot of an acquisition:  A' = v
-    later shots:                   A' = A + v
+    first write of the bin in an acquisition:  A' = v
+    later writes:                              A' = A + v
 
 After 65,536 shots ``A`` is at most 65,536 * 65,535, so it cannot wrap.
 
@@ -327,8 +333,12 @@ Shots and acquisition
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``acq_start`` is a one-cycle pulse from the top. It clears the combiner's shot
-count, its sticky errors and its LFSR, and makes the next shot the first shot.
-A shot starts with a first-bin flag and ends when window bin 1023 has been
+count, its sticky errors and its LFSR, and the count of window bins written.
+Every shot writes window bins from 0 upward, so the bins written in an
+acquisition are always bins 0 to that count minus 1. A bin at or above the
+count is given its first write of the acquisition, also when an earlier shot
+was cut before it, so no word of an earlier acquisition or of power-up enters
+a bin. A shot starts with a first-bin flag and ends when window bin 1023 has been
 written to the average SRAM. A first-bin flag that arrives before window bin
 1023 of the current shot has arrived cuts the shot: the shot counts as ended,
 the sticky window-cut error is set, and the new shot starts. A first-bin flag
@@ -378,8 +388,10 @@ The tone's latency ``LT`` from the capture of the marked sample in its input
 register to ``res_first`` in its output register is fixed by the RTL, and the
 total latency from the capture of an accepted marker in the top's input
 register to the combiner's capture of ``res_first`` is ``LT + 4``. The top
-measures this latency at every accepted marker and gives it to the host as
-``MARKER_LATENCY``. The value of ``LT`` is stated in the interface document.
+measures this latency from every accepted marker to its own shot's first
+result, also when the next marker follows within the latency, and gives it to
+the host as ``MARKER_LATENCY``. A dropped shot's measurement passes to the
+marker that dropped it. The value of ``LT`` is stated in the interface document.
 
 Shot sequencer
 ~~~~~~~~~~~~~~
@@ -394,11 +406,18 @@ only while a trigger is outstanding, and only the accepted marker is passed to
 the tones. A trigger that times out counts as a missed shot and sets the
 sticky missed-shot error. A marker with no trigger outstanding is ignored.
 
+A shot that the next accepted marker follows by fewer than 8 cycles gives no
+result (Tone partition, Results). The top drops it, counts it as no accepted
+shot and sets the sticky window-cut error.
+
 The acquisition is busy from the accepted start until every trigger has been
 resolved (marker or time-out) and the combiner has ended as many shots as
-markers were accepted. The done bit is set at that moment and cleared by the
-next accepted start. ``SHOT_COUNT`` gives the shots ended, so the host can
+were accepted and not dropped. The done bit is set at that moment and cleared
+by the next accepted start. The delays to the busy and done bits are given in
+the interface document (Latencies). ``SHOT_COUNT`` gives the shots ended, so the host can
 divide the averages by the true number of shots when markers were missed.
+After a window cut, the count is exact only for the bins that every shot
+reached.
 
 A start is refused unless the acquisition is idle, ``PERIOD`` is a multiple of
 8, and the window ends before the next marker::
@@ -447,7 +466,9 @@ partition          port                          dir  function
 =================  ============================  ===  =================================================
 
 ``cfg_*`` ports are static while an acquisition is busy. They are driven from
-``axi_clk`` registers and timed as ``clk`` paths of one cycle.
+``axi_clk`` registers and timed as ``clk`` paths of one cycle. A tone's
+``cfg_*`` inputs must hold their value from the cycle in which ``smp_marker``
+is high until the shot's last result has left ``res_data``.
 
 Top instances
 -------------

@@ -59,8 +59,8 @@ segment meets setup and hold.
 | plain channels and uncovered core | at most 12 um | 10.8 um widest | `make check-targets` |
 | setup, tone | 0 or better | +19.1 ps | sign-off, SS, run 53 |
 | hold, tone | 0 or better | +6.6 ps | sign-off, run 53 |
-| setup, combiner | 0 or better | +7.8 ps | sign-off, SS, run 52 |
-| hold, combiner | 0 or better | +15.0 ps | sign-off, FF, run 52 |
+| setup, combiner | 0 or better | +7.8 ps (estimate) | sign-off, SS, run 52 |
+| hold, combiner | 0 or better | +15.0 ps (estimate) | sign-off, FF, run 52 |
 | setup and hold, top | 0 or better | setup +31.1 ps at SS, hold +17.2 ps at FF | sign-off, run 54 |
 | static IR drop | 1.0% per partition, 2.0% top | tone 0.66%, combiner 0.77%, top 1.10% | sign-off, runs 53, 52 and 54 |
 | clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps, top 41.3 ps | sign-off, runs 53, 52 and 54 |
@@ -71,7 +71,10 @@ segment meets setup and hold.
 | SLVT share | at most 25% | 0% at every level | `make check-targets` |
 | M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `make check-targets` |
 | coverage, mutants | 90%; 85% all, 70% control | passed at every level in sign-off and at the release; lines 99.5% or more and branches 98.4% or more; mutants of all and of control: tone 100% and 95%, combiner 90% and 85%, top 86.7% and 95% | release runs of runs 52 to 54 |
-| flat timing | met at SS and FF in both modes | setup +13.9 ps at SS, hold +32.6 ps at SS and +12.2 ps at FF (func); setup +948.9 ps, hold +12.6 ps at FF (shift); every bus segment met | `make flat-timing` |
+| flat timing | met at SS and FF in both modes | setup +13.9 ps at SS, hold +32.6 ps at SS and +12.2 ps at FF (func, estimates); setup +948.9 ps, hold +12.6 ps at FF (shift); every bus segment met | `make flat-timing` |
+
+A figure marked as an estimate rests on the SRAMs' typical-only timing views
+with a 10% derate (specification, Memories).
 
 The locked sign-off limits are in `signoff/*.limits.toml`. They add the
 specification's SRAM power (5 and 2 mW) to the 2.8 mW that the kit's model of
@@ -158,11 +161,6 @@ against the LEFs.
   reset term in `tone_cic.sv`, whose registers feed a difference that runs
   down to zero in reset anyway, so no check at the ports can tell it apart
   (`runs/mutants.rst`).
-- The tone's results that leave it after a marker at a distance that is not
-  a multiple of 8 have undefined values (specification, Tone partition). The
-  model drops them and shot periods are multiples of 8, but a marker delay
-  that changes between shots by other than a multiple of 8 cycles gives such
-  distances.
 - With both corners loaded, the flow reads `axi_clk` paths 64 to 118 ps short
   at SS (the divided clock takes the fast corner's latency up to its
   divider), so only the session at SS alone repairs their setup right.
