@@ -72,8 +72,8 @@ flat-timing-placed:
 
 # The flat timing must refuse a combiner SPEF that stops after its first thousand nets,
 # constraints whose exception names hierarchical pins as endpoints, output delays on
-# tx_trigger that no path meets (1.4 ns for setup and -1.4 ns for hold), and the SE pin of
-# one tone clock gate held at 1 in shift mode.
+# tx_trigger that no path meets (1.4 ns for setup and -1.4 ns for hold), adc_marker without
+# an input delay, and the SE pin of one tone clock gate held at 1 in shift mode.
 flat-timing-refuses:
 	rm -rf build/flat/refuses
 	for level in $(FLAT_LEVELS); do \
@@ -111,6 +111,14 @@ flat-timing-refuses:
 	fi
 	grep -E "setup slack -[0-9.]+ ps at tx_trigger" build/flat/refuses/miss.log
 	grep -E "hold slack -[0-9.]+ ps at tx_trigger" build/flat/refuses/miss.log
+	{ cat constraints/otdr_top.func.sdc; \
+	  echo 'unset_input_delay {*}$$adc_clock -max [get_ports adc_marker]'; \
+	  echo 'unset_input_delay {*}$$adc_clock -min [get_ports adc_marker]'; } > build/flat/refuses/unset.sdc
+	if MODE=func CORNER=SS FLAT_INPUT=$(FLAT_INPUT) FLAT_OUTPUT=build/flat/refuses/unset \
+	  FLAT_SDC=build/flat/refuses/unset.sdc $(FLAT_STA) scripts/flat_timing.tcl > build/flat/refuses/unset.log 2>&1; then \
+	  echo "flat timing passed an input without an input delay"; exit 1; \
+	fi
+	grep "check_setup found 1 unexpected lines, such as '  adc_marker'" build/flat/refuses/unset.log
 	{ cat constraints/otdr_top.shift.sdc; \
 	  echo 'set_case_analysis 1 [get_pins -of_objects [lindex [get_cells -filter "ref_name =~ ICG*" u_tone0/*] 0] -filter "name == SE"]'; \
 	} > build/flat/refuses/held_gate.sdc

@@ -185,9 +185,24 @@ if {[regexp {Warning[^\n]*is not a valid (start|end)point[^\n]*} $constraint_log
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # unclocked and unconstrained logic
+# Both resets enter their synchronizers under a max delay with no input delay, and axi_aclk
+# leaves as a generated clock, so check_setup lists these pins. Any other finding fails.
 sta::redirect_file_begin $output/check_setup.rpt
-set constrained [check_setup -verbose]
+check_setup -verbose
 sta::redirect_file_end
+set expected_findings {
+  axi_aresetn rst_n axi_aclk
+  u_reset.u_axi_sync.u_first/D u_reset.u_block_sync.u_first/D
+}
+set findings {}
+set report [open $output/check_setup.rpt]
+foreach line [split [read $report] \n] {
+  if {[regexp {^Warning: There (is|are) [0-9]+ (input ports? missing set_input_delay|output ports? missing set_output_delay|unconstrained endpoints?)\.$} $line]} continue
+  if {[regexp {^  (\S+)$} $line -> pin] && $pin in $expected_findings} continue
+  if {[string trim $line] ne ""} { lappend findings $line }
+}
+close $report
+set constrained [expr {![llength $findings]}]
 
 # A clock that reaches a register with one edge alone, as through a gate whose SE is held at 1,
 # times none of the register's paths, and check_setup does not report it.
@@ -339,7 +354,7 @@ foreach {side name} {max setup min hold} {
   }
 }
 if {!$constrained} {
-  lappend failures "check_setup found unclocked or unconstrained logic, listed in $output/check_setup.rpt"
+  lappend failures "check_setup found [llength $findings] unexpected lines, such as '[lindex $findings 0]', in $output/check_setup.rpt"
 }
 if {[llength $blocked]} {
   lappend failures "[llength $blocked] register clock pins receive a clock without both edges, listed in $output/blocked_clocks.rpt"
