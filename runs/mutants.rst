@@ -131,5 +131,7 @@ The marker restarts the comb strobes at the input register, not when it
 reaches the combs, so a marker at a distance that is not a multiple of 8
 moves the decimation phase under them. The design review's fix for R4 takes
 shot periods that are multiples of 8, and the model already drops such
-results. The specification now says that their values are undefined, and the
-bench counts them without comparing them.
+results. The specification then said that their values are undefined, and the
+bench counted them without comparing them. In the twelfth round each stage
+was given its own shot's phase, and runs ``timing`` and ``distance`` now
+compare every such result (record Twelfth round).

@@ -10,6 +10,13 @@ and 8 ps hold uncertainty, 5% derates and 10% on the SRAMs. Figures through
 the SRAMs rest on their typical-only view and are estimates. Overflow is the
 total from a global route (M2 to M6, M7 at the top).
 
+Runs 55 to 57 are the twelfth round (record ``twelfth_round``), made on
+2026-12-26 in a build folder that was empty at its start, on the RTL and flow
+of commit 40abd52: full sign-off runs of the combiner (55) and the tone (56,
+which failed its record check alone on a 2.4% longer wire, and 57, the same
+with ``--record``). The top's routed repair stopped on an open net in that
+build and has no sign-off run of this design.
+
 Runs 52 to 54 are release 1.0 (record ``release``): one ``make signoff`` in a
 clean clone of commit 632ffe6 in an empty build folder on 2026-12-26, whose
 own sign-off runs are run 52 (combiner), 53 (tone) and 54 (top). Every
@@ -102,6 +109,9 @@ run  level     change                        synth   stage  WNS     TNS      hol
 52   combiner  release 1.0, 632ffe6          12,324  8_eco  +7.8    0        +15.0  0         0    2,127.8    57.3
 53   tone      release 1.0, 632ffe6          39,460  8_eco  +19.1   0        +6.6   0         0    6,061.7    57.0
 54   top       release 1.0, 632ffe6          5,388   8_eco  +31.1   0        +17.2  0         0    1,234.2    --
+55   combiner  shot boundaries, 40abd52      12,365  8_eco  +9.0    0        +12.0  0         0    2,165.1    58.2
+56   tone      shot boundaries, 40abd52      39,886  8_eco  +28.2   0        +11.0  0         0    6,106.7    57.5
+57   tone      run 56 with --record          39,886  8_eco  +28.2   0        +11.0  0         0    6,106.7    57.5
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the

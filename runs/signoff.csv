@@ -17,18 +17,18 @@ otdr_combiner,wire_length_um,155640
 otdr_tone,bench_cycles,17049
 otdr_tone,bench_latency,32
 otdr_tone,bench_result_interval,8
-otdr_tone,cell_area_um2,6061.68
-otdr_tone,core_area_um2,10626.4
-otdr_tone,die_area_um2,11092.5
+otdr_tone,cell_area_um2,6106.66
+otdr_tone,core_area_um2,10617.9
+otdr_tone,die_area_um2,11083.7
 otdr_tone,excepted_endpoints,0
 otdr_tone,exceptions,4
-otdr_tone,hold_slack_ns,0.006614
+otdr_tone,hold_slack_ns,0.010978
 otdr_tone,period_ns,1
-otdr_tone,power_mw,15.4143
-otdr_tone,setup_slack_ns,0.019081
-otdr_tone,synth_cells,39460
-otdr_tone,timed_endpoints,24140
-otdr_tone,wire_length_um,147350
+otdr_tone,power_mw,15.5054
+otdr_tone,setup_slack_ns,0.028165
+otdr_tone,synth_cells,39886
+otdr_tone,timed_endpoints,24260
+otdr_tone,wire_length_um,150952
 otdr_top,bench_bin_cycles,8
 otdr_top,bench_marker_latency,36
 otdr_top,bench_missed_bins,0

@@ -21,57 +21,60 @@ across the combiner. The combiner's own final layout is in
 
 ## State
 
-**Release 1.0 is commit 632ffe6.** Every figure in this README comes from
-its release run, unless it names another run: one `make signoff` in a clean
-clone of commit 632ffe6 in an empty build folder, started 2026-12-26 02:41:06
-UTC and ended 06:54:13 UTC (4 h 13 min, exit 0, on 15 cores
-shared only with the release runs), with `signoff run signoff/NAME.toml
---release` on each level of that build beside it, each with its own output
-folder (record `runs/release.rst`). The make's own sign-off runs are run 52 (combiner), run 53 (tone) and run 54
-(top). Every level's final DEF and netlist equal byte for byte those of the
-eleventh round (runs 50 and 51, record `runs/eleventh_round.rst`), which
-were made in a copy of an earlier build folder.
+**Release 1.0 is commit 632ffe6** (record `runs/release.rst`). Its design
+passed every level's sign-off, the release bars, flat timing and every
+project check in one `make signoff` from a clean clone; the figures of that
+run describe commit 632ffe6 only.
 
-**Every level ends SIGNOFF PASS and passes the release bars**, with the lock
-compared, and `signoff/pending` is empty:
+**The current commit mends five faults at the boundaries between shots and
+three project checks (record `runs/twelfth_round.rst`), and is not signed
+off at the top.** Every level was rebuilt from an empty build folder on
+2026-12-26 from the RTL and flow of commit 40abd52; the later commits change
+benches, the model, documents, project checks and the top's routed repair.
+Both partitions pass their full sign-off and the release bars on that build.
+The top's routed repair stopped in its routing session with one net left
+without wires (`net4090`, a hold buffer driving an input buffer at the
+south edge), so the top has no GDS of this design and its sign-off, flat
+timing, the hand-off and the project checks that read the top were not run.
+The repair now routes such nets a third time (commit e232aee); its run had
+not ended when this was written. `signoff/pending` lists these items.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | release bars |
 |---|---|---|---|---|
-| `otdr_tone` | 136.9 x 81.0, 134.8 x 78.8 | 53.8%, 57.0% | **PASS**, 27 checks (run 53) | **PASS**, 27 checks: mutants 100% of all and 95% of control, lines and branches 100% |
-| `otdr_combiner` | 65.1 x 172.8, 62.9 x 170.6 | 52.3%, 57.3% | **PASS**, 28 checks (run 52) | **PASS**, 28 checks: mutants 90% and 85%, lines 99.5%, branches 98.4% |
-| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | **PASS**, 30 checks (run 54) | **PASS**, 30 checks: mutants 86.7% and 95%, lines 99.8%, branches 99.4% |
+| `otdr_tone` | 136.8 x 81.0, 134.7 x 78.8 | 53.9%, 57.5% | **PASS**, 26 checks (run 57; run 56 failed its record check alone) | **PASS**, 27 checks: mutants 100% of all and 90% of control, lines and branches 100% |
+| `otdr_combiner` | 65.1 x 172.8, 63.0 x 170.6 | 52.4%, 58.2% | **PASS**, 28 checks (run 55) | **PASS**, 28 checks: mutants 93.3% and 85%, lines 99.5%, branches 98.4% |
+| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | not run: routed repair open (see above) | not run |
 
-The project's own checks (all 16) and the hand-off views (`make
-handoff`, with `make check-handoff` loading them back) passed in the same
-make. Flat timing of the whole hierarchy (`make flat-timing`) meets setup at
-SS and hold at SS and FF in the functional and shift modes, and every bus
-segment meets setup and hold.
+The figures below come from runs 55 to 57 for the partitions. The top's
+figures and the flat, hand-off and latency-netlist figures are those of
+release 1.0 (runs 52 to 54, commit 632ffe6), marked "release 1.0", and
+have not been measured on the current design.
 
-| target | specification | measured in the release run | source |
+| target | specification | measured | source |
 |---|---|---|---|
-| throughput, cycles per bin | at most 8 | 8 | bench `workload`, run 54 |
-| window bins missed | 0 | 0 | bench `workload`, run 54 |
-| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot | bench `latency`, run 54 |
-| ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone, on the RTL and on the final netlists | `make latency`, `make latency-netlist` |
-| tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together, on the RTL and on the final netlists | `make latency`, `make latency-netlist` |
-| die area | at most 72,000 um2 | 69,385 um2 | sign-off, run 54 |
-| width over height | about 2 | 2.01 | sign-off, run 54 |
-| plain channels and uncovered core | at most 12 um | 10.8 um widest | `make check-targets` |
-| setup, tone | 0 or better | +19.1 ps | sign-off, SS, run 53 |
-| hold, tone | 0 or better | +6.6 ps | sign-off, run 53 |
-| setup, combiner | 0 or better | +7.8 ps (estimate) | sign-off, SS, run 52 |
-| hold, combiner | 0 or better | +15.0 ps (estimate) | sign-off, FF, run 52 |
-| setup and hold, top | 0 or better | setup +31.1 ps at SS, hold +17.2 ps at FF | sign-off, run 54 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.66%, combiner 0.77%, top 1.10% | sign-off, runs 53, 52 and 54 |
-| clock slew at TT | at most 60 ps | tone 39.6 ps, combiner 54.4 ps, top 41.3 ps | sign-off, runs 53, 52 and 54 |
-| port skew, top | at most 50 ps | 26.7 ps | sign-off, run 54 |
-| slew at SS, top | at most 320 ps | met on every pin | sign-off, run 54 |
-| clock skew, combiner | none set | 30.9 ps | sign-off, run 52 |
-| power | none set | tone 15.4 mW, combiner 56.4 mW, top 121.5 mW | sign-off, runs 53, 52 and 54 |
-| SLVT share | at most 25% | 0% at every level | `make check-targets` |
-| M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `make check-targets` |
-| coverage, mutants | 90%; 85% all, 70% control | passed at every level in sign-off and at the release; lines 99.5% or more and branches 98.4% or more; mutants of all and of control: tone 100% and 95%, combiner 90% and 85%, top 86.7% and 95% | release runs of runs 52 to 54 |
-| flat timing | met at SS and FF in both modes | setup +13.9 ps at SS, hold +32.6 ps at SS and +12.2 ps at FF (func, estimates); setup +948.9 ps, hold +12.6 ps at FF (shift); every bus segment met | `make flat-timing` |
+| throughput, cycles per bin | at most 8 | 8 | bench `workload` (top bench), run 55 |
+| window bins missed | 0 | 0 | bench `workload`, run 55 |
+| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot, also after markers 3 and 13 cycles apart | benches `latency` and `cut`, run 55 |
+| ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone on the RTL; on the final netlists in release 1.0 | `make latency`; `make latency-netlist` (release 1.0) |
+| tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together, on the RTL; on the final netlists in release 1.0 | `make latency`; `make latency-netlist` (release 1.0) |
+| die area | at most 72,000 um2 | 69,385 um2 (release 1.0) | sign-off, run 54 |
+| width over height | about 2 | 2.01 (release 1.0) | sign-off, run 54 |
+| plain channels and uncovered core | at most 12 um | 10.8 um widest (release 1.0) | `make check-targets` |
+| setup, tone | 0 or better | +28.2 ps | sign-off, SS, run 57 |
+| hold, tone | 0 or better | +11.0 ps | sign-off, FF, run 57 |
+| setup, combiner | 0 or better | +9.0 ps (estimate) | sign-off, SS, run 55 |
+| hold, combiner | 0 or better | +12.0 ps (estimate) | sign-off, FF, run 55 |
+| setup and hold, top | 0 or better | not measured on this design; release 1.0: setup +31.1 ps at SS, hold +17.2 ps at FF | sign-off, run 54 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.65%, combiner 0.80%; top 1.10% in release 1.0 | sign-off, runs 57, 55 and 54 |
+| clock slew at TT | at most 60 ps | tone 39.9 ps, combiner 39.5 ps; top 41.3 ps in release 1.0 | sign-off, runs 57, 55 and 54 |
+| port skew, top | at most 50 ps | 26.7 ps (release 1.0) | sign-off, run 54 |
+| slew at SS, top | at most 320 ps | met on every pin (release 1.0) | sign-off, run 54 |
+| clock skew, combiner | none set | 97.0 ps | sign-off, run 55 |
+| power | none set | tone 15.5 mW, combiner 56.5 mW; top 121.5 mW in release 1.0 | sign-off, runs 57, 55 and 54 |
+| SLVT share | at most 25% | 0% at every level (release 1.0) | `make check-targets` |
+| M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands (release 1.0) | `make check-targets` |
+| coverage, mutants | 90%; 85% all, 70% control | passed at both partitions in sign-off and at their release runs; lines 99.5% or more, branches 98.4% or more; mutants of all and of control: tone 100% and 90%, combiner 93.3% and 85%; top 86.7% and 95% in release 1.0 | runs 55 and 57 and their release runs; run 54 |
+| flat timing | met at SS and FF in both modes | not run on this design; release 1.0: setup +13.9 ps at SS, hold +32.6 ps at SS and +12.2 ps at FF (func, estimates); setup +948.9 ps, hold +12.6 ps at FF (shift, before the shift sessions timed the registers behind the tones' clock gates) | `make flat-timing` |
 
 A figure marked as an estimate rests on the SRAMs' typical-only timing views
 with a 10% derate (specification, Memories).
@@ -87,7 +90,7 @@ port table of run 54.
 
 ### Hand-off
 
-`make handoff` writes into `build/handoff`, from the final databases: the
+The hand-off below is that of release 1.0. `make handoff` writes into `build/handoff`, from the final databases: the
 top's GDS with both partitions' GDS merged, and each partition's GDS; a LEF
 abstract of `otdr_tone`, `otdr_combiner` and `otdr_top`; Liberty timing views
 of each level at SS, TT and FF, each written in a session of its own from
@@ -104,8 +107,8 @@ against the LEFs.
 
 - Specification, interface and review table in `doc/`, and the bit-exact
   reference model in `model/` with its generated cases in `tests/cases/`.
-- RTL of every unit at full size. The top's testbench (11 runs) and the
-  tone's own bench (6 runs, every result against the model) pass, with
+- RTL of every unit at full size. The top's testbench (12 runs) and the
+  tone's own bench (7 runs, every result against the model) pass, with
   coverage above 98% at every level.
 - The flow from synthesis to GDS for every level, and release 1.0: `make
   signoff` from a clean clone of commit 632ffe6 in an empty build folder,
@@ -140,16 +143,32 @@ against the LEFs.
 - The top's setup at SS: the last repair session, at SS alone, which reads
   the divided `axi_clk` as sign-off does (-12.9 ps in run 45, +31.1 ps since
   run 46).
-- Flat timing at SS and FF in both modes, and every bus segment.
+- Flat timing at SS and FF in both modes, and every bus segment (release
+  1.0).
 - Hand-off views with their manifest, loaded back by `make check-handoff`.
   The top timed from the partitions' views reads setup +31.1 ps at SS
   and hold +17.2 ps at FF where flat timing reads +13.9 and +12.2 ps: the worst
   flat paths lie inside a partition, which its view does not show; none of
   flat timing's worst setup or hold paths ends at the top's own registers.
-- Latency evidence: `make latency` on the RTL and `make latency-netlist` on
-  the release run's final netlists give 3 cycles from the ADC pins to every
+- Latency evidence: `make latency` on the RTL (also of the current commit)
+  and `make latency-netlist` on release 1.0's final netlists give 3 cycles from the ADC pins to every
   tone's input register and 2 from every tone's output register to the
   combiner's input register.
+- Shot boundaries (record `runs/twelfth_round.rst`): every stage of a tone
+  keeps the decimation phase of the shot whose samples it holds, so each
+  result whose samples precede the next marker leaves in its own slot with
+  its value at any marker distance, and the rest are dropped; a shot that the
+  next accepted marker follows by fewer than 8 cycles is dropped with the
+  window-cut error and the acquisition ends; the first write of every window
+  bin in an acquisition takes the first-shot formulas; `MARKER_LATENCY`
+  reads 36 after markers closer than 36 cycles; busy and done follow the
+  last shot's end by 31 or 32 cycles. The tone bench's run `distance` and the
+  top bench's run `cut` fail on the RTL before the mend.
+- Flat timing fails on negative slack, on a `check_setup` finding and on a
+  register clock pin reached by one clock edge, and times the registers
+  behind the tones' clock gates in shift mode; the combiner's floorplan check
+  (keep-outs, orientation) runs in CI and in `make signoff`, with a refusal
+  of each planted fault.
 
 ### Open
 
@@ -157,10 +176,17 @@ against the LEFs.
   about 60% of their wire on M2 to M4 (bus plan, Repeaters and layers) where
   the bus plan routes them in the reserved M6 bands; the flow gives them no
   layer assignment. Timing and slew are met with them as routed.
-- One control mutant of the tone survives its own bench: a comb gate's
+- The top of the current design is not built: its routed repair (stage
+  `eco`) left `net4090` without wires in its routing session, and the
+  mended repair (commit e232aee) had not finished when this was written. The
+  top's sign-off, flat timing, `make handoff`, `make check-targets`, the
+  top's scan shift and the latency on final netlists have not run on the
+  current design (`signoff/pending`).
+- Two control mutants of the tone survive its own bench: a comb gate's
   reset term in `tone_cic.sv`, whose registers feed a difference that runs
-  down to zero in reset anyway, so no check at the ports can tell it apart
-  (`runs/mutants.rst`).
+  down to zero in reset anyway, and `strobe_age` without its reset, which the
+  ring refills before any marker's first result can leave. No check at the
+  ports can tell either apart (`runs/mutants.rst`, `runs/twelfth_round.rst`).
 - With both corners loaded, the flow reads `axi_clk` paths 64 to 118 ps short
   at SS (the divided clock takes the fast corner's latency up to its
   divider), so only the session at SS alone repairs their setup right.
@@ -206,7 +232,9 @@ numpy runs the model, and pytest its tests.
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
 The CI script (`.ci/run`, which installs its packages and calls `make test`)
-took 13.7 minutes on a fresh clone with an empty `build/` and an empty home
-folder (15 cores, no other run, 2026-12-26, commit 5bc5f25). `build/`
+took 18.1 minutes on a fresh clone of commit e8722bb with an empty `build/`
+and an empty home folder, at low priority beside the routing of every level
+(15 cores, 2026-12-26). The top bench's 12 runs took 42 to 46 s together on
+that loaded machine, over the 40 s that `signoff` asks of a bench. `build/`
 holds every result and may be a link to a cache folder. A stage reruns only
 when the content of its inputs changes.
