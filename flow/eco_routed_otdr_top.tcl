@@ -501,29 +501,8 @@ if {[llength $again]} {
 }
 set left [into_partitions $touched]
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-
-# nets that the second route left without wires
-# The second route gives no guide to a net whose wire it destroyed when the margin obstructions
-# cover its way out (a two-pin net of a hold buffer beside a tone's edge was left open once).
-# Such nets are marked and routed once more without the obstructions.
-set unrouted {}
-foreach net $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
-  lappend unrouted $net
-}
-if {[llength $unrouted]} {
-  global_route -start_incremental
-  foreach net $unrouted {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -congestion_report_file $build/8_eco_routed_congestion_open.rpt
-  detailed_route_with_retries 8_eco_routed "  "
-}
-
 # Any that are left are named here, and sign-off's trace of the GDS judges them.
-puts $report "  [llength $touched] nets routed again, [llength $again] of them twice for wires below M5 in a partition, [llength $left] left there ([lmap net [lrange $left 0 4] {$net getName}]), [llength $unrouted] routed a third time without wires ([lmap net [lrange $unrouted 0 4] {$net getName}]), router violations [detailed_route_num_drvs]"
+puts $report "  [llength $touched] nets routed again, [llength $again] of them twice for wires below M5 in a partition, [llength $left] left there ([lmap net [lrange $left 0 4] {$net getName}]), router violations [detailed_route_num_drvs]"
 
 set open {}
 foreach net [$block getNets] {
