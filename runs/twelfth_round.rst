@@ -169,11 +169,18 @@ partition, with the partitions' edge margins obstructed, and stopped::
 ``net4090`` joins ``hold4101/Y`` (HB4xp67) to ``input1902/A`` (BUFx2), placed
 1 um apart at the die's south edge. The second route destroyed its wire and
 the incremental global route gave it no guide, so the detailed route left it
-open. Commit e232aee marks the nets that the second route leaves without
-wires and routes them once more after the obstructions are removed. The
-routed ECO's outputs are kept with the content of their inputs, so the rerun
-started from them with the four placed sessions; it had not ended when this
-record was written.
+open. ``net4090`` carries ``scan_in[4]`` after round 1 (shift mode) put
+the hold buffer between the port and its input buffer. Commit e232aee marked
+the nets that the second route leaves without wires and routed them once
+more after the obstructions were removed. The routed ECO's outputs are kept
+with the content of their inputs, so that rerun started from them with the
+four placed sessions, and gave the same two routes and a third with no guide
+for the net either::
+
+    [INFO DRT-0157] Number of guides:     96163     (third route)
+
+The trial is reverted (commit e1bb7bf). Why the incremental global route
+gives that net no guide once its wire is destroyed is not found.
 
 Not run
 -------

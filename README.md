@@ -30,14 +30,17 @@ run describe commit 632ffe6 only.
 three project checks (record `runs/twelfth_round.rst`), and is not signed
 off at the top.** Every level was rebuilt from an empty build folder on
 2026-12-26 from the RTL and flow of commit 40abd52; the later commits change
-benches, the model, documents, project checks and the top's routed repair.
+benches, the model, documents and project checks (a trial change of the
+top's routed repair is reverted).
 Both partitions pass their full sign-off and the release bars on that build.
 The top's routed repair stopped in its routing session with one net left
 without wires (`net4090`, a hold buffer driving an input buffer at the
 south edge), so the top has no GDS of this design and its sign-off, flat
 timing, the hand-off and the project checks that read the top were not run.
-The repair now routes such nets a third time (commit e232aee); its run had
-not ended when this was written. `signoff/pending` lists these items.
+A third route of such nets after removing the partitions' edge-margin
+obstructions (tried as commit e232aee, reverted in e1bb7bf) got no guide for
+it either. Why the incremental global route gives that net no guide is
+not found, so the top is not mended. `signoff/pending` lists these items.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | release bars |
 |---|---|---|---|---|
@@ -177,8 +180,10 @@ against the LEFs.
   the bus plan routes them in the reserved M6 bands; the flow gives them no
   layer assignment. Timing and slew are met with them as routed.
 - The top of the current design is not built: its routed repair (stage
-  `eco`) left `net4090` without wires in its routing session, and the
-  mended repair (commit e232aee) had not finished when this was written. The
+  `eco`) left `net4090` (a hold buffer on `scan_in[4]` driving its input
+  buffer, both at the south edge) without wires in its routing session,
+  because the incremental global route of its second and of a trial third
+  route gives it no guide (96,163 guides where the first route had 96,164). The
   top's sign-off, flat timing, `make handoff`, `make check-targets`, the
   top's scan shift and the latency on final netlists have not run on the
   current design (`signoff/pending`).
