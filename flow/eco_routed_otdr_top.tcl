@@ -261,6 +261,60 @@ proc margin_obstructions {} {
   return $made
 }
 
+# Guides of nets without wires
+# An incremental global route reroutes only the nets that change in its own session. Taking a
+# pin off and putting it back does not count as a change: on the placed repair's database of the
+# build of commit 40abd52, a scratch session that did so, or moved the buffer away and back, got
+# "rerouting 0 nets". The last hold buffer of the shift session (net4090, two pins 1.3 um apart
+# at the die's south edge) thus came to the session that routes with neither wires nor guides,
+# and its second route left it open. Ahead of each detailed route, every net with two pins or
+# more that has neither gets guides on M1 to M4 over the gcells of its pins' bounding box.
+proc guide_unrouted_nets {} {
+  global report
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set guided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set gx0 [gcell_edge $grid_x $x0 low]; set gx1 [gcell_edge $grid_x $x1 high [$block getDieArea] x]
+    set gy0 [gcell_edge $grid_y $y0 low]; set gy1 [gcell_edge $grid_y $y1 high [$block getDieArea] y]
+    foreach name {M1 M2 M3 M4} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+    }
+    lappend guided [$net getName]
+  }
+  if {[llength $guided]} {
+    puts $report "  guides over their pins for [llength $guided] nets without wires or guides ([lrange $guided 0 4])"
+    flush $report
+  }
+  return $guided
+}
+
+# the gcell line at or below a coordinate (low), or at or above it (high; the die's edge past the last)
+proc gcell_edge {lines value side {die ""} {axis x}} {
+  set below [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $value} { set below $line } else { break }
+  }
+  if {$side eq "low"} { return $below }
+  foreach line $lines {
+    if {$line >= $value} { return $line }
+  }
+  return [expr {$axis eq "x" ? [$die xMax] : [$die yMax]}]
+}
+
 remove_fillers
 foreach {layer adjustment} $setting(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -290,8 +344,9 @@ dict for {name master} $placed_names {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { dict set placed $inst $master }
 }
-# Nets that an earlier session of this stage changed get no guide from an incremental route unless
-# they change in this session, so one pin of each is taken off and put back.
+# Nets that an earlier session of this stage changed are marked by taking one pin of each off and
+# putting it back. The incremental route does not count that as a change (see the guides of nets
+# without wires below); those nets keep the guides of the session that made them, if any.
 if {!$place_only && [file exists $saved.odb]} {
   set new_pins [net_pins]
   set marked 0
@@ -491,12 +546,14 @@ foreach net $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $build/8_eco_routed_congestion.rpt
+guide_unrouted_nets
 detailed_route_with_retries 8_eco_routed "  "
 set again [into_partitions $touched]
 if {[llength $again]} {
   global_route -start_incremental
   foreach net $again { odb::dbWire_destroy [$net getWire] }
   global_route -end_incremental -congestion_report_file $build/8_eco_routed_congestion_again.rpt
+  guide_unrouted_nets
   detailed_route_with_retries 8_eco_routed "  "
 }
 set left [into_partitions $touched]
