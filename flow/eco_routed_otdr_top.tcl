@@ -478,6 +478,85 @@ proc channel_repeaters {pins} {
   return $count
 }
 
+# Reset synchronizers
+# Global placement pulls each reset synchronizer's first stage to its port, 87 and 105 um from
+# the second stage, with a repair buffer between the two, and the tree builder left the first
+# stage of u_axi_sync on a branch net 87 um from that net's other loads: 64.0 ps of clock slew at
+# TT (limit 60) in the build of commit 17fecc8. In the session that routes, each first stage is
+# moved beside its second stage onto the second's clock net and drives its D pin directly, and
+# the port's net to it gets a repeater halfway along the channels.
+proc join_synchronizer {name} {
+  global setting placed report round
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set first [$block findInst $name.u_first]
+  set second [$block findInst $name.u_second]
+  if {$first eq "NULL" || $second eq "NULL"} { error "no synchronizer $name" }
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] x y
+  set output [[$first findITerm QN] getNet]
+  set clock [[$second findITerm CLK] getNet]
+  if {[[$second findITerm D] getNet] eq $output && [[$first findITerm CLK] getNet] eq $clock &&
+      abs($first_x - $x) + abs($first_y - $y) < 5 * $unit} return
+
+  # buffers between the stages
+  set removed 0
+  while {[set between [[$second findITerm D] getNet]] ne $output} {
+    set driver ""
+    foreach iterm [$between getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [llength [$between getITerms]] != 2 ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      error "$name: [$between getName] between its stages is not one buffer's output"
+    }
+    set upstream [[$driver findITerm A] getNet]
+    [$second findITerm D] disconnect
+    dict unset placed $driver
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $between
+    [$second findITerm D] connect $upstream
+    incr removed
+  }
+
+  # first stage beside the second
+  set old_clock [[$first findITerm CLK] getNet]
+  if {$old_clock ne $clock} {
+    [$first findITerm CLK] disconnect
+    [$first findITerm CLK] connect $clock
+  }
+  dict unset placed $first
+  $first setOrient [$second getOrient]
+  $first setLocation [expr {$x - [[$first getMaster] getWidth]}] $y
+  $first setPlacementStatus PLACED
+
+  # repeater on the port's net
+  set load [$first findITerm D]
+  set net [$load getNet]
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set source $iterm }
+  }
+  if {$source eq "" || [llength [$net getBTerms]]} { error "$name: [$net getName] has no driving cell" }
+  lassign [$source getAvgXY] - from_x from_y
+  lassign [outside_partitions $from_x $from_y] from_x from_y
+  lassign [outside_partitions $x $y] to_x to_y
+  lassign [channel_path $from_x $from_y $to_x $to_y] points length
+  lassign [point_along $points [expr {$length / 2}]] repeater_x repeater_y
+  set master [[ord::get_db] findMaster $setting(ECO_ROUTED_REPEATER)]
+  set repeater [odb::dbInst_create $block $master "synchronizer_repeater_${round}_[string map {. _} $name]"]
+  set repeated [odb::dbNet_create $block "synchronizer_net_${round}_[string map {. _} $name]"]
+  $load disconnect
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeated
+  $load connect $repeated
+  $repeater setLocation $repeater_x $repeater_y
+  $repeater setPlacementStatus PLACED
+  puts $report [format "  %s: first stage moved %.1f um beside the second, %d buffers between them removed, clock %s to %s, %.1f um from its driver with a repeater halfway" \
+    $name [expr {(abs($first_x - $x) + abs($first_y - $y)) / double($unit)}] $removed \
+    [$old_clock getName] [$clock getName] [expr {$length / double($unit)}]]
+}
+
 # Shift mode repairs hold only, since its setup has a 10 ns period, and so does a session at FF
 # alone, which sees no setup at SS: its margin (HOLD_MARGIN) is kept small, because on a path
 # from the axi_clk registers into clk, whose hold is timed right only in a session of one
@@ -491,6 +570,7 @@ set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} { set_false_path -setup -from $lockups }
 set repeaters 0
 if {$mode eq "func" && "SS" in $corners && !$place_only} {
+  foreach synchronizer {u_reset.u_axi_sync u_reset.u_block_sync} { join_synchronizer $synchronizer }
   set repeaters [channel_repeaters $repeater_pins]
   puts $report "  $repeaters repeaters along the channels on nets over the slew limit"
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
