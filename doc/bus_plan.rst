@@ -145,8 +145,8 @@ tones shares its trunk, so its repeaters are counted in both rows. The bits
 are the nets at the segment's partition pins, or at its start registers for
 ``sample.pins`` and ``sample.station``.
 
-The counts and wire lengths (um) below are those of the routed top of run 54,
-release 1.0 (``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
+The counts and wire lengths (um) below are those of the routed top of run 61
+(``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
 flat-timing``, 2026-12-26), after the clock tree, routing, the ECO and the
 repair on the final wires, in the second floorplan. Which stage added each
 repeater, and which are hold buffers, was not counted.
@@ -154,28 +154,28 @@ repeater, and which are hold buffers, was not counted.
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
-sample.pins             41    123        3      0.0  128.2   321.0   66.7    15.9    50.0    0.0    581.8    66.3
-sample.station          40    185        7      0.0  623.7   2108.9  691.5   2274.6  2745.1  143.2  8586.9   192.1
-sample.tone0            41    54         3      0.0  89.0    803.2   203.7   889.7   22.7    35.5   2043.9   75.2
-sample.tone1            41    53         2      0.0  89.1    781.0   201.2   889.3   22.7    35.5   2018.9   75.2
-sample.tone2            41    115        5      0.0  1550.3  1108.5  2351.3  589.2   1589.8  155.1  7344.2   148.3
-sample.tone3            41    119        5      0.0  1550.2  1136.4  2357.2  589.2   1589.8  155.1  7377.9   148.3
-result.tone0            82    6          1      0.0  71.5    269.9   180.7   49.2    0.5     0.0    571.8    13.3
-result.combiner0        82    82         1      0.0  297.9   588.6   451.7   40.7    0.0     0.0    1378.9   21.8
-result.tone1            82    0          0      0.0  88.6    365.5   217.4   3.8     0.4     0.0    675.8    22.5
-result.combiner1        82    89         2      0.0  392.1   1564.7  290.7   12.7    0.0     0.0    2260.2   60.2
-result.tone2            82    11         5      0.0  385.6   487.1   315.8   11.8    159.2   15.1   1374.6   199.5
-result.combiner2        82    363        8      0.0  3036.8  3603.0  5165.2  3026.9  4218.8  566.8  19617.5  229.0
-result.tone3            82    14         7      0.0  213.3   623.1   212.7   36.4    261.0   0.7    1347.3   85.8
-result.combiner3        82    414        8      0.0  3042.3  4403.2  4317.6  2358.4  5260.6  479.8  19861.9  225.2
-configuration.combiner  155   165        3      0.0  727.0   1708.6  743.1   428.9   15.4    0.0    3623.0   75.6
-configuration.tone0     60    62         3      0.0  415.5   364.0   888.4   61.1    82.0    0.0    1811.1   62.2
-configuration.tone1     60    60         1      0.0  619.3   435.4   593.0   52.4    190.8   0.0    1890.9   63.3
-configuration.tone2     60    134        4      0.0  3391.8  422.8   4078.1  88.2    309.6   0.0    8290.5   111.9
-configuration.tone3     60    136        4      0.0  4455.2  445.4   3025.7  32.2    243.5   0.0    8202.0   126.0
-trace.request           12    23         2      0.0  70.7    91.5    633.9   44.8    234.0   1.0    1075.8   85.0
-trace.answer            33    0          0      0.0  165.2   19.1    893.3   61.6    595.5   0.0    1734.6   64.9
-status.shots            17    0          0      0.0  84.8    38.7    389.3   28.3    0.0     0.0    541.1    40.2
+sample.pins             41    163        4      0.0  217.8   431.7   94.0    10.1    0.0     0.0    753.6    66.8
+sample.station          40    173        4      0.0  404.1   2248.0  490.9   2209.1  2742.5  98.0   8192.6   185.7
+sample.tone0            41    48         2      0.0  69.0    879.8   178.3   740.8   13.9    77.8   1959.6   79.4
+sample.tone1            41    48         2      0.0  68.8    878.5   179.0   742.6   13.9    77.8   1960.6   79.4
+sample.tone2            41    123        5      0.0  1766.1  1156.8  2058.0  673.8   2073.7  172.2  7900.6   158.0
+sample.tone3            41    133        6      0.0  1774.0  1284.9  2062.6  673.8   2073.7  172.2  8041.2   158.0
+result.tone0            82    41         1      0.0  115.5   330.4   164.7   21.5    0.0     0.0    632.1    13.2
+result.combiner0        82    82         1      0.0  309.6   573.8   421.0   30.7    0.0     0.0    1335.2   31.2
+result.tone1            82    22         1      0.0  120.7   392.2   199.6   0.0     0.0     0.0    712.5    32.8
+result.combiner1        82    82         1      0.0  402.4   1508.3  270.9   118.0   0.0     0.0    2299.6   73.1
+result.tone2            82    82         7      0.0  440.6   400.2   273.4   69.4    0.9     0.0    1184.4   83.9
+result.combiner2        82    360        8      0.0  2823.1  3494.1  5231.7  2811.8  4536.7  872.8  19770.2  224.3
+result.tone3            82    75         7      0.0  310.9   469.1   209.3   39.5    183.6   0.0    1212.3   141.4
+result.combiner3        82    425        9      0.0  3853.8  4638.6  4338.6  2646.9  4416.5  335.9  20230.3  218.1
+configuration.combiner  155   177        3      0.0  479.1   1576.3  867.6   219.2   39.9    0.0    3182.1   61.4
+configuration.tone0     60    68         2      0.0  516.2   358.8   906.1   69.5    28.2    0.0    1878.8   57.5
+configuration.tone1     60    61         2      0.0  660.9   409.9   753.4   63.6    108.7   0.0    1996.3   57.0
+configuration.tone2     60    132        4      0.0  2852.3  452.5   4379.2  95.0    172.7   0.0    7951.7   136.1
+configuration.tone3     60    131        4      0.0  3668.5  450.3   2799.2  56.2    884.4   0.0    7858.5   135.6
+trace.request           12    24         2      0.0  48.4    85.6    367.3   38.8    451.5   0.0    991.6    86.4
+trace.answer            33    0          0      0.0  142.8   17.3    977.6   65.2    612.7   5.3    1820.9   69.7
+status.shots            17    1          1      0.0  80.0    38.5    345.2   30.9    0.0     0.0    494.5    34.8
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 
 Feedthroughs
@@ -199,9 +199,10 @@ hierarchy with the parasitics that the sign-off command extracts from each
 level (``make flat-timing``), in the functional mode. Setup is at SS, hold at
 SS and at FF, in ps.
 
-The figures are from ``make flat-timing`` on the sign-off exports of runs 52
-to 54 (release 1.0, 2026-12-26); the record Flat timing gives the whole run. Every segment meets setup at SS and hold at SS and FF, and so does
-the whole design (setup +13.9 ps at SS, hold +12.2 ps at FF). The scan hops
+The figures are from ``make flat-timing`` on the sign-off exports of runs 58,
+59 and 61 (2026-12-26), and the record Flat timing gives the whole run. Every
+segment meets setup at SS and hold at SS and FF, and so does the whole design
+(setup +11.3 ps at SS, hold +9.8 ps at FF). The scan hops
 between the partitions are not timed for setup in the functional mode. The
 tone's one budget set holds in all four placements: the segments into and out
 of ``u_tone0`` to ``u_tone3`` are the four placements' slacks (specification,
@@ -210,26 +211,26 @@ Port budgets).
 ==========================  ================  ================  ================
 segment                     setup SS          hold SS           hold FF
 ==========================  ================  ================  ================
-``sample.pins``             +223.6            +94.2             +54.9
-``sample.station``          +550.0            +87.0             +47.6
-``sample.tone0``            +443.6            +179.4            +56.5
-``sample.tone1``            +434.9            +193.2            +64.5
-``sample.tone2``            +267.5            +282.0            +120.9
-``sample.tone3``            +269.3            +284.6            +117.0
-``result.tone0``            +581.4            +52.4             +27.6
-``result.combiner0``        +570.7            +126.4            +27.3
-``result.tone1``            +564.1            +57.6             +33.1
-``result.combiner1``        +546.2            +118.3            +23.8
-``result.tone2``            +367.1            +52.0             +27.3
-``result.combiner2``        +279.4            +170.6            +45.6
-``result.tone3``            +249.8            +47.9             +22.9
-``result.combiner3``        +329.7            +205.7            +66.3
-``configuration.combiner``  +374.7            +138.0            +17.9
-``configuration.tone0``     +433.1            +116.6            +16.3
-``configuration.tone1``     +411.4            +122.5            +20.1
-``configuration.tone2``     +297.2            +236.5            +77.3
-``configuration.tone3``     +282.4            +222.8            +66.4
-``trace.request``           +418.6            +256.1            +68.6
-``trace.answer``            +450.2            +137.6            +71.4
-``status.shots``            +405.5            +168.6            +90.9
+``sample.pins``             +138.2            +51.9             +31.2
+``sample.station``          +599.7            +112.7            +66.9
+``sample.tone0``            +425.3            +217.2            +78.8
+``sample.tone1``            +418.0            +217.6            +78.3
+``sample.tone2``            +268.5            +336.3            +148.6
+``sample.tone3``            +208.2            +331.8            +143.9
+``result.tone0``            +571.5            +33.1             +20.5
+``result.combiner0``        +487.4            +153.8            +44.5
+``result.tone1``            +526.2            +43.1             +24.9
+``result.combiner1``        +413.1            +150.3            +42.7
+``result.tone2``            +348.5            +34.1             +10.1
+``result.combiner2``        +261.4            +223.7            +76.3
+``result.tone3``            +301.9            +35.4             +11.5
+``result.combiner3``        +252.4            +261.6            +94.6
+``configuration.combiner``  +368.6            +131.5            +15.3
+``configuration.tone0``     +499.8            +104.6            +15.0
+``configuration.tone1``     +519.0            +101.7            +12.5
+``configuration.tone2``     +321.3            +226.9            +67.5
+``configuration.tone3``     +310.6            +216.9            +60.8
+``trace.request``           +427.1            +233.9            +48.3
+``trace.answer``            +326.4            +95.4             +50.7
+``status.shots``            +377.8            +112.8            +58.7
 ==========================  ================  ================  ================

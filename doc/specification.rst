@@ -85,8 +85,10 @@ have no asynchronous reset. Both reset pins are active low and enter through
 ``reset_sync`` wrappers. Each wrapper is a two-stage synchronizer on ``clk``
 that synchronizes assertion as well as release, so that no reset, divider stop
 or crossing ever starts between clock edges. The synchronizer flops are plain
-flops and stay out of the scan chains. ``clk`` must run while either reset is
-asserted.
+flops and stay out of the scan chains. The two stages of each synchronizer
+stand side by side on one clock net, with no cell between them, and the wire
+from the reset pin runs to the first stage. ``clk`` must run while either
+reset is asserted.
 
 ``rst_n`` is the block reset. The core registers are reset at the second
 ``clk`` edge after the first edge that samples ``rst_n`` low, which is the
@@ -519,7 +521,8 @@ routes. In shift mode every port has 3000 ps in and out of the 10 ns clock.
 Every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 
 The budgets hold in every placement in flat timing of the whole hierarchy
-(``make flat-timing``) on runs 52 to 54 (release 1.0), in the functional mode. Each figure
+(``make flat-timing``) on the sign-off exports of runs 58, 59 and 61, in the
+functional mode. Each figure
 is the worst slack in ps of the segments that end at or start from the
 partition's ports in that placement (bus plan, Segment slack): setup at SS,
 and the smaller of hold at SS and at FF.
@@ -527,23 +530,23 @@ and the smaller of hold at SS and at FF.
 =================  ==========================  ==================  ==================
 placement          segment                     setup at SS         hold
 =================  ==========================  ==================  ==================
-``u_tone0``        ``sample.tone0`` (in)       +443.6              +56.5
-``u_tone0``        ``configuration.tone0``     +433.1              +16.3
-``u_tone0``        ``result.tone0`` (out)      +581.4              +27.6
-``u_tone1``        ``sample.tone1`` (in)       +434.9              +64.5
-``u_tone1``        ``configuration.tone1``     +411.4              +20.1
-``u_tone1``        ``result.tone1`` (out)      +564.1              +33.1
-``u_tone2``        ``sample.tone2`` (in)       +267.5              +120.9
-``u_tone2``        ``configuration.tone2``     +297.2              +77.3
-``u_tone2``        ``result.tone2`` (out)      +367.1              +27.3
-``u_tone3``        ``sample.tone3`` (in)       +269.3              +117.0
-``u_tone3``        ``configuration.tone3``     +282.4              +66.4
-``u_tone3``        ``result.tone3`` (out)      +249.8              +22.9
-``u_combiner``     ``result.combiner0`` to 3   +279.4              +23.8
-``u_combiner``     ``configuration.combiner``  +374.7              +17.9
-``u_combiner``     ``trace.request`` (in)      +418.6              +68.6
-``u_combiner``     ``trace.answer`` (out)      +450.2              +71.4
-``u_combiner``     ``status.shots`` (out)      +405.5              +90.9
+``u_tone0``        ``sample.tone0`` (in)       +425.3              +78.8
+``u_tone0``        ``configuration.tone0``     +499.8              +15.0
+``u_tone0``        ``result.tone0`` (out)      +571.5              +20.5
+``u_tone1``        ``sample.tone1`` (in)       +418.0              +78.3
+``u_tone1``        ``configuration.tone1``     +519.0              +12.5
+``u_tone1``        ``result.tone1`` (out)      +526.2              +24.9
+``u_tone2``        ``sample.tone2`` (in)       +268.5              +148.6
+``u_tone2``        ``configuration.tone2``     +321.3              +67.5
+``u_tone2``        ``result.tone2`` (out)      +348.5              +10.1
+``u_tone3``        ``sample.tone3`` (in)       +208.2              +143.9
+``u_tone3``        ``configuration.tone3``     +310.6              +60.8
+``u_tone3``        ``result.tone3`` (out)      +301.9              +11.5
+``u_combiner``     ``result.combiner0`` to 3   +252.4              +42.7
+``u_combiner``     ``configuration.combiner``  +368.6              +15.3
+``u_combiner``     ``trace.request`` (in)      +427.1              +48.3
+``u_combiner``     ``trace.answer`` (out)      +326.4              +50.7
+``u_combiner``     ``status.shots`` (out)      +377.8              +58.7
 =================  ==========================  ==================  ==================
 
 Floorplan

@@ -11,8 +11,8 @@ This run is of the routed levels as the sign-off command exported them, with
 their extracted parasitics and the clocks propagated through the built trees.
 
 This file is written by ``scripts/flat_summary.tcl`` from the sessions of
-``scripts/flat_timing.tcl`` (``make flat-timing``), run at commit 632ffe6 on
-2026-12-26 06:47 UTC.
+``scripts/flat_timing.tcl`` (``make flat-timing``), run at commit ff0084d with
+local changes on 2026-12-26 22:57 UTC.
 
 Inputs
 ------
@@ -23,14 +23,14 @@ Each level's netlist is ``LEVEL/layout/final.v`` and its parasitics
 =================  ==================================
 level              source
 =================  ==================================
-``otdr_tone``      SIGNOFF PASS, 2026-12-26 04:11 UTC
-``otdr_combiner``  SIGNOFF PASS, 2026-12-26 03:29 UTC
-``otdr_top``       SIGNOFF PASS, 2026-12-26 06:35 UTC
+``otdr_tone``      SIGNOFF PASS, 2026-12-26 20:17 UTC
+``otdr_combiner``  SIGNOFF PASS, 2026-12-26 20:30 UTC
+``otdr_top``       SIGNOFF PASS, 2026-12-26 22:52 UTC
 =================  ==================================
 
-The linked design has 189881 cells. The parasitics of each partition are read
+The linked design has 194044 cells. The parasitics of each partition are read
 onto every copy (``u_tone0``, ``u_tone1``, ``u_tone2``, ``u_tone3``,
-``u_combiner``). Every loaded driver is annotated. 603 drivers without loads
+``u_combiner``). Every loaded driver is annotated. 633 drivers without loads
 have none. They are listed in ``build/flat/func_SS/unloaded.rpt`` (unread
 input ports, the clock trees' dummy loads and buffers left without a load).
 
@@ -40,11 +40,21 @@ Whole design
 =====  ======  ==============  ==============  =============  =============
 mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  hold TNS (ps)
 =====  ======  ==============  ==============  =============  =============
-func   SS      +13.9           0.0             +32.6          0.0
-func   FF      +355.1          0.0             +12.2          0.0
-shift  SS      +948.9          0.0             +35.9          0.0
-shift  FF      +975.7          0.0             +12.6          0.0
+func   SS      +11.3           0.0             +31.9          0.0
+func   FF      +320.4          0.0             +9.8           0.0
+shift  SS      +873.4          0.0             +31.9          0.0
+shift  FF      +932.8          0.0             +10.1          0.0
 =====  ======  ==============  ==============  =============  =============
+
+In the shift mode test_mode holds the SE pin of every clock gate at 1, and
+OpenSTA then passes no rising clock edge through the gate. SE of each of the
+112 gates is therefore moved onto its ENA net for the shift sessions, so the
+registers behind the gates and the scan hops into and out of them are timed.
+Every session fails on negative setup or hold slack, on logic that check_setup
+finds unclocked or unconstrained, and on a register clock pin that a clock
+reaches without both edges.
+
+Every session passes.
 
 The twenty worst setup and hold paths of each session are in
 ``build/flat/MODE_CORNER/setup.rpt`` and ``hold.rpt``.
@@ -57,32 +67,32 @@ the end registers that the segment's paths reach, against those that the RTL
 has. The named registers are those of the worst setup path at SS in the
 functional mode. Slacks are in ps.
 
-======================  =======  ========  =======  =======  ========================================  ==========================================
-segment                 ends     setup SS  hold SS  hold FF  start register                            end register
-======================  =======  ========  =======  =======  ========================================  ==========================================
-sample.pins             41/41    +223.6    +94.2    +54.9    ``adc_x[6]``                              ``sample_x[6]$_DFF_P_``
-sample.station          80/80    +550.0    +87.0    +47.6    ``sample_x[0]$_DFF_P_``                   ``far_x[0]$_DFF_P_``
-sample.tone0            41/41    +443.6    +179.4   +56.5    ``near_y[11]$_DFF_P_``                    ``u_tone0/sample_y[11]$_DFF_P_``
-sample.tone1            41/41    +434.9    +193.2   +64.5    ``near_y[11]$_DFF_P_``                    ``u_tone1/sample_y[11]$_DFF_P_``
-sample.tone2            41/41    +267.5    +282.0   +120.9   ``far_y[14]$_DFF_P_``                     ``u_tone2/sample_y[14]$_DFF_P_``
-sample.tone3            41/41    +269.3    +284.6   +117.0   ``far_y[14]$_DFF_P_``                     ``u_tone3/sample_y[14]$_DFF_P_``
-result.tone0            82/82    +581.4    +52.4    +27.6    ``u_tone0/res_valid$_SDFF_PN0_``          ``u_result_station0.out_valid$_SDFF_PN0_``
-result.combiner0        82/82    +570.7    +126.4   +27.3    ``station_data[9]$_DFF_P_``               ``u_combiner/result_data[9]$_DFF_P_``
-result.tone1            82/82    +564.1    +57.6    +33.1    ``u_tone1/res_valid$_SDFF_PN0_``          ``u_result_station1.out_valid$_SDFF_PN0_``
-result.combiner1        82/82    +546.2    +118.3   +23.8    ``station_data[81]$_DFF_P_``              ``u_combiner/result_data[81]$_DFF_P_``
-result.tone2            82/82    +367.1    +52.0    +27.3    ``u_tone2/res_valid$_SDFF_PN0_``          ``u_result_station2.out_valid$_SDFF_PN0_``
-result.combiner2        82/82    +279.4    +170.6   +45.6    ``station_data[239]$_DFF_P_``             ``u_combiner/result_data[239]$_DFF_P_``
-result.tone3            82/82    +249.8    +47.9    +22.9    ``u_tone3/res_valid$_SDFF_PN0_``          ``u_result_station3.out_valid$_SDFF_PN0_``
-result.combiner3        82/82    +329.7    +205.7   +66.3    ``station_data[250]$_DFF_P_``             ``u_combiner/result_data[250]$_DFF_P_``
-configuration.combiner  155/155  +374.7    +138.0   +17.9    ``cfg_mean_shift[1]$_SDFFE_PN0P_``        ``u_combiner/mean_shift[1]$_DFF_P_``
-configuration.tone0     60/60    +433.1    +116.6   +16.3    ``cfg_shift[3]$_SDFFE_PN0P_``             ``u_tone0/shift[3]$_DFF_P_``
-configuration.tone1     60/60    +411.4    +122.5   +20.1    ``cfg_code[24]$_SDFFE_PN0P_``             ``u_tone1/code[0]$_DFF_P_``
-configuration.tone2     60/60    +297.2    +236.5   +77.3    ``cfg_nco_step[94]$_SDFFE_PN0P_``         ``u_tone2/nco_step[30]$_DFF_P_``
-configuration.tone3     60/60    +282.4    +222.8   +66.4    ``cfg_shift[15]$_SDFFE_PN0P_``            ``u_tone3/shift[3]$_DFF_P_``
-trace.request           12/12    +418.6    +256.1   +68.6    ``trace_addr[6]$_DFFE_PP_``               ``u_combiner/trace_address[6]$_DFF_P_``
-trace.answer            34/34    +450.2    +137.6   +71.4    ``u_combiner/trace_valid$_SDFF_PN0_``     ``trace_word[14]$_DFFE_PP_``
-status.shots            18/18    +405.5    +168.6   +90.9    ``u_combiner/acq_shots[3]$_SDFFE_PP0P_``  ``u_sequencer.shots_match$_SDFF_PN0_``
-======================  =======  ========  =======  =======  ========================================  ==========================================
+======================  =======  ========  =======  =======  ==========================================  ==========================================
+segment                 ends     setup SS  hold SS  hold FF  start register                              end register
+======================  =======  ========  =======  =======  ==========================================  ==========================================
+sample.pins             41/41    +138.2    +51.9    +31.2    ``adc_y[16]``                               ``sample_y[16]$_DFF_P_``
+sample.station          80/80    +599.7    +112.7   +66.9    ``sample_y[13]$_DFF_P_``                    ``far_y[13]$_DFF_P_``
+sample.tone0            41/41    +425.3    +217.2   +78.8    ``near_y[6]$_DFF_P_``                       ``u_tone0/sample_y[6]$_DFF_P_``
+sample.tone1            41/41    +418.0    +217.6   +78.3    ``near_y[6]$_DFF_P_``                       ``u_tone1/sample_y[6]$_DFF_P_``
+sample.tone2            41/41    +268.5    +336.3   +148.6   ``far_y[14]$_DFF_P_``                       ``u_tone2/sample_y[14]$_DFF_P_``
+sample.tone3            41/41    +208.2    +331.8   +143.9   ``far_y[6]$_DFF_P_``                        ``u_tone3/sample_y[6]$_DFF_P_``
+result.tone0            82/82    +571.5    +33.1    +20.5    ``u_tone0/res_valid$_SDFF_PN0_``            ``u_result_station0.out_valid$_SDFF_PN0_``
+result.combiner0        82/82    +487.4    +153.8   +44.5    ``u_result_station0.out_first$_SDFF_PN0_``  ``u_combiner/result_first$_SDFF_PN0_``
+result.tone1            82/82    +526.2    +43.1    +24.9    ``u_tone1/res_valid$_SDFF_PN0_``            ``u_result_station1.out_valid$_SDFF_PN0_``
+result.combiner1        82/82    +413.1    +150.3   +42.7    ``station_data[80]$_DFF_P_``                ``u_combiner/result_data[80]$_DFF_P_``
+result.tone2            82/82    +348.5    +34.1    +10.1    ``u_tone2/res_valid$_SDFF_PN0_``            ``u_result_station2.out_valid$_SDFF_PN0_``
+result.combiner2        82/82    +261.4    +223.7   +76.3    ``station_data[237]$_DFF_P_``               ``u_combiner/result_data[237]$_DFF_P_``
+result.tone3            82/82    +301.9    +35.4    +11.5    ``u_tone3/res_first$_SDFF_PN0_``            ``u_result_station3.out_first$_SDFF_PN0_``
+result.combiner3        82/82    +252.4    +261.6   +94.6    ``station_data[258]$_DFF_P_``               ``u_combiner/result_data[258]$_DFF_P_``
+configuration.combiner  155/155  +368.6    +131.5   +15.3    ``cfg_mean_shift[0]$_SDFFE_PN0P_``          ``u_combiner/mean_shift[0]$_DFF_P_``
+configuration.tone0     60/60    +499.8    +104.6   +15.0    ``cfg_nco_step[12]$_SDFFE_PN0P_``           ``u_tone0/nco_step[12]$_DFF_P_``
+configuration.tone1     60/60    +519.0    +101.7   +12.5    ``cfg_shift[7]$_SDFFE_PN0P_``               ``u_tone1/shift[3]$_DFF_P_``
+configuration.tone2     60/60    +321.3    +226.9   +67.5    ``cfg_nco_step[79]$_SDFFE_PN0P_``           ``u_tone2/nco_step[15]$_DFF_P_``
+configuration.tone3     60/60    +310.6    +216.9   +60.8    ``cfg_nco_step[117]$_SDFFE_PN0P_``          ``u_tone3/nco_step[21]$_DFF_P_``
+trace.request           12/12    +427.1    +233.9   +48.3    ``trace_addr[7]$_DFFE_PP_``                 ``u_combiner/trace_address[7]$_DFF_P_``
+trace.answer            34/34    +326.4    +95.4    +50.7    ``u_combiner/trace_valid$_SDFF_PN0_``       ``trace_word[27]$_DFFE_PP_``
+status.shots            18/18    +377.8    +112.8   +58.7    ``u_combiner/acq_shots[0]$_SDFFE_PP0P_``    ``u_sequencer.shots_match$_SDFF_PN0_``
+======================  =======  ========  =======  =======  ==========================================  ==========================================
 
 In the shift mode the same segments are timed against the 10 ns test clock.
 Their worst figures:
@@ -90,8 +100,8 @@ Their worst figures:
 =====  ======  ================  ===============
 mode   corner  worst setup (ps)  worst hold (ps)
 =====  ======  ================  ===============
-shift  SS      +6571.2           +47.9
-shift  FF      +6770.9           +22.9
+shift  SS      +6491.0           +33.1
+shift  FF      +6741.9           +10.1
 =====  ======  ================  ===============
 
 Layers, repeaters and feedthroughs
@@ -105,28 +115,28 @@ bit passes.
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
-sample.pins             41    123        3      0.0  128.2   321.0   66.7    15.9    50.0    0.0    581.8    66.3
-sample.station          40    185        7      0.0  623.7   2108.9  691.5   2274.6  2745.1  143.2  8586.9   192.1
-sample.tone0            41    54         3      0.0  89.0    803.2   203.7   889.7   22.7    35.5   2043.9   75.2
-sample.tone1            41    53         2      0.0  89.1    781.0   201.2   889.3   22.7    35.5   2018.9   75.2
-sample.tone2            41    115        5      0.0  1550.3  1108.5  2351.3  589.2   1589.8  155.1  7344.2   148.3
-sample.tone3            41    119        5      0.0  1550.2  1136.4  2357.2  589.2   1589.8  155.1  7377.9   148.3
-result.tone0            82    6          1      0.0  71.5    269.9   180.7   49.2    0.5     0.0    571.8    13.3
-result.combiner0        82    82         1      0.0  297.9   588.6   451.7   40.7    0.0     0.0    1378.9   21.8
-result.tone1            82    0          0      0.0  88.6    365.5   217.4   3.8     0.4     0.0    675.8    22.5
-result.combiner1        82    89         2      0.0  392.1   1564.7  290.7   12.7    0.0     0.0    2260.2   60.2
-result.tone2            82    11         5      0.0  385.6   487.1   315.8   11.8    159.2   15.1   1374.6   199.5
-result.combiner2        82    363        8      0.0  3036.8  3603.0  5165.2  3026.9  4218.8  566.8  19617.5  229.0
-result.tone3            82    14         7      0.0  213.3   623.1   212.7   36.4    261.0   0.7    1347.3   85.8
-result.combiner3        82    414        8      0.0  3042.3  4403.2  4317.6  2358.4  5260.6  479.8  19861.9  225.2
-configuration.combiner  155   165        3      0.0  727.0   1708.6  743.1   428.9   15.4    0.0    3623.0   75.6
-configuration.tone0     60    62         3      0.0  415.5   364.0   888.4   61.1    82.0    0.0    1811.1   62.2
-configuration.tone1     60    60         1      0.0  619.3   435.4   593.0   52.4    190.8   0.0    1890.9   63.3
-configuration.tone2     60    134        4      0.0  3391.8  422.8   4078.1  88.2    309.6   0.0    8290.5   111.9
-configuration.tone3     60    136        4      0.0  4455.2  445.4   3025.7  32.2    243.5   0.0    8202.0   126.0
-trace.request           12    23         2      0.0  70.7    91.5    633.9   44.8    234.0   1.0    1075.8   85.0
-trace.answer            33    0          0      0.0  165.2   19.1    893.3   61.6    595.5   0.0    1734.6   64.9
-status.shots            17    0          0      0.0  84.8    38.7    389.3   28.3    0.0     0.0    541.1    40.2
+sample.pins             41    163        4      0.0  217.8   431.7   94.0    10.1    0.0     0.0    753.6    66.8
+sample.station          40    173        4      0.0  404.1   2248.0  490.9   2209.1  2742.5  98.0   8192.6   185.7
+sample.tone0            41    48         2      0.0  69.0    879.8   178.3   740.8   13.9    77.8   1959.6   79.4
+sample.tone1            41    48         2      0.0  68.8    878.5   179.0   742.6   13.9    77.8   1960.6   79.4
+sample.tone2            41    123        5      0.0  1766.1  1156.8  2058.0  673.8   2073.7  172.2  7900.6   158.0
+sample.tone3            41    133        6      0.0  1774.0  1284.9  2062.6  673.8   2073.7  172.2  8041.2   158.0
+result.tone0            82    41         1      0.0  115.5   330.4   164.7   21.5    0.0     0.0    632.1    13.2
+result.combiner0        82    82         1      0.0  309.6   573.8   421.0   30.7    0.0     0.0    1335.2   31.2
+result.tone1            82    22         1      0.0  120.7   392.2   199.6   0.0     0.0     0.0    712.5    32.8
+result.combiner1        82    82         1      0.0  402.4   1508.3  270.9   118.0   0.0     0.0    2299.6   73.1
+result.tone2            82    82         7      0.0  440.6   400.2   273.4   69.4    0.9     0.0    1184.4   83.9
+result.combiner2        82    360        8      0.0  2823.1  3494.1  5231.7  2811.8  4536.7  872.8  19770.2  224.3
+result.tone3            82    75         7      0.0  310.9   469.1   209.3   39.5    183.6   0.0    1212.3   141.4
+result.combiner3        82    425        9      0.0  3853.8  4638.6  4338.6  2646.9  4416.5  335.9  20230.3  218.1
+configuration.combiner  155   177        3      0.0  479.1   1576.3  867.6   219.2   39.9    0.0    3182.1   61.4
+configuration.tone0     60    68         2      0.0  516.2   358.8   906.1   69.5    28.2    0.0    1878.8   57.5
+configuration.tone1     60    61         2      0.0  660.9   409.9   753.4   63.6    108.7   0.0    1996.3   57.0
+configuration.tone2     60    132        4      0.0  2852.3  452.5   4379.2  95.0    172.7   0.0    7951.7   136.1
+configuration.tone3     60    131        4      0.0  3668.5  450.3   2799.2  56.2    884.4   0.0    7858.5   135.6
+trace.request           12    24         2      0.0  48.4    85.6    367.3   38.8    451.5   0.0    991.6    86.4
+trace.answer            33    0          0      0.0  142.8   17.3    977.6   65.2    612.7   5.3    1820.9   69.7
+status.shots            17    1          1      0.0  80.0    38.5    345.2   30.9    0.0     0.0    494.5    34.8
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 
 Partition outputs wired to partition inputs without a register of the top: 0.

@@ -60,6 +60,10 @@ Each of these changes nothing at the top's ports in functional simulation:
   sequence;
 * the trace bridge's in-flight flag, whose job the four-phase handshake also
   does.
+* bit 0 of the odd sample's low phase word in a tone's NCO held at 0 after a
+  restart (drawn in the top's sign-off of the thirteenth round). The step is
+  added to that word shifted left by one, so the bit never carries, and the
+  sine tables read only the high word, so the bit reaches no output.
 
 Tone bench at the tone's ports
 ------------------------------

@@ -10,6 +10,14 @@ and 8 ps hold uncertainty, 5% derates and 10% on the SRAMs. Figures through
 the SRAMs rest on their typical-only view and are estimates. Overflow is the
 total from a global route (M2 to M6, M7 at the top).
 
+Runs 58 to 61 are the thirteenth round (record ``thirteenth_round``), made
+on 2026-12-26 in the build folder of the twelfth round: the partitions'
+sign-off runs again on runs 55 and 57's databases, whose exports flat timing
+reads (58 tone, 59 combiner), and the top built from its routed ECO on, with
+the guides of nets left without any (60, commit 17fecc8, which failed its
+clock slew, record and pending-row checks) and with the reset synchronizers'
+stages joined (61, commit ff0084d, with ``--record``).
+
 Runs 55 to 57 are the twelfth round (record ``twelfth_round``), made on
 2026-12-26 in a build folder that was empty at its start, on the RTL and flow
 of commit 40abd52: full sign-off runs of the combiner (55) and the tone (56,
@@ -112,6 +120,10 @@ run  level     change                        synth   stage  WNS     TNS      hol
 55   combiner  shot boundaries, 40abd52      12,365  8_eco  +9.0    0        +12.0  0         0    2,165.1    58.2
 56   tone      shot boundaries, 40abd52      39,886  8_eco  +28.2   0        +11.0  0         0    6,106.7    57.5
 57   tone      run 56 with --record          39,886  8_eco  +28.2   0        +11.0  0         0    6,106.7    57.5
+58   tone      run 57's layout, exports      39,886  8_eco  +28.2   0        +11.0  0         0    6,106.7    57.5
+59   combiner  run 55's layout, exports      12,365  8_eco  +9.0    0        +12.0  0         0    2,165.1    58.2
+60   top       guides for open nets          5,449   8_eco  +26.4   0        +13.9  0         0    1,288.0    --
+61   top       synchronizer stages joined    5,449   8_eco  +28.9   0        +9.8   0         0    1,288.3    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the

@@ -12,7 +12,7 @@ and reads the 1,024-bin trace over AXI4-Lite on the north edge.
 
 ![routed top](doc/images/otdr_top_routed.png)
 
-The routed top of run 54, release 1.0 (373.5 x 185.8 um): the combiner at the
+The routed top of run 61 (373.4 x 185.8 um): the combiner at the
 west over both tone rows, the four tones in two rows and two columns, the
 bottom row mirrored, with the strips and channels between them. The pink
 stripes are the partitions' reserved M6 bands, one across each tone and two
@@ -27,57 +27,55 @@ project check in one `make signoff` from a clean clone; the figures of that
 run describe commit 632ffe6 only.
 
 **The current commit mends five faults at the boundaries between shots and
-three project checks (record `runs/twelfth_round.rst`), and is not signed
-off at the top.** Every level was rebuilt from an empty build folder on
-2026-12-26 from the RTL and flow of commit 40abd52; the later commits change
-benches, the model, documents and project checks (a trial change of the
-top's routed repair is reverted).
-Both partitions pass their full sign-off and the release bars on that build.
-The top's routed repair stopped in its routing session with one net left
-without wires (`net4090`, a hold buffer driving an input buffer at the
-south edge), so the top has no GDS of this design and its sign-off, flat
-timing, the hand-off and the project checks that read the top were not run.
-A third route of such nets after removing the partitions' edge-margin
-obstructions (tried as commit e232aee, reverted in e1bb7bf) got no guide for
-it either. Why the incremental global route gives that net no guide is
-not found, so the top is not mended. `signoff/pending` lists these items.
+three project checks (record `runs/twelfth_round.rst`), and every level
+passes its full sign-off on it (record `runs/thirteenth_round.rst`).** The
+build folder was started empty on 2026-12-26 from the RTL and flow of commit
+40abd52. The top's routed repair was then run again from its routed ECO
+with the flow of commit ff0084d, which gives guides to nets that an earlier
+session left without any and joins the reset synchronizers' stages. On that
+build each level's sign-off passed (runs 58 and 59 for the partitions, on the
+databases of runs 57 and 55, and run 61 for the top), and so did the
+hand-off, flat timing and every project check. These are the steps of `make
+signoff`, run one after another in that folder, and not one `make signoff`
+from a clean clone of this commit. The sign-off pending list
+(`signoff/pending`) is empty. The release bars were run on the partitions in
+the twelfth round and on the top in this one.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | release bars |
 |---|---|---|---|---|
-| `otdr_tone` | 136.8 x 81.0, 134.7 x 78.8 | 53.9%, 57.5% | **PASS**, 26 checks (run 57; run 56 failed its record check alone) | **PASS**, 27 checks: mutants 100% of all and 90% of control, lines and branches 100% |
-| `otdr_combiner` | 65.1 x 172.8, 63.0 x 170.6 | 52.4%, 58.2% | **PASS**, 28 checks (run 55) | **PASS**, 28 checks: mutants 93.3% and 85%, lines 99.5%, branches 98.4% |
-| `otdr_top` | 373.5 x 185.8, 371.4 x 183.6 | not a target (its core includes the partitions) | not run: routed repair open (see above) | not run |
+| `otdr_tone` | 136.8 x 81.0, 134.7 x 78.8 | 53.9%, 57.5% | **PASS**, 27 checks (run 58; run 57 with `--record`) | **PASS**, 27 checks: mutants 100% of all and 90% of control, lines and branches 100% |
+| `otdr_combiner` | 65.1 x 172.8, 63.0 x 170.6 | 52.4%, 58.2% | **PASS**, 28 checks (run 59) | **PASS**, 28 checks: mutants 93.3% and 85%, lines 99.5%, branches 98.4% |
+| `otdr_top` | 373.4 x 185.8, 371.2 x 183.6 | not a target (its core includes the partitions) | **PASS**, 29 checks (run 61, with `--record`; run 60 failed) | **PASS**, 30 checks: mutants 86.7% of all and 95% of control, lines 99.6%, branches 99.1% |
 
-The figures below come from runs 55 to 57 for the partitions. The top's
-figures and the flat, hand-off and latency-netlist figures are those of
-release 1.0 (runs 52 to 54, commit 632ffe6), marked "release 1.0", and
-have not been measured on the current design.
+The figures below come from runs 58, 59 and 61 and from the project's checks
+on the same build (record `runs/thirteenth_round.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, cycles per bin | at most 8 | 8 | bench `workload` (top bench), run 55 |
-| window bins missed | 0 | 0 | bench `workload`, run 55 |
-| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot, also after markers 3 and 13 cycles apart | benches `latency` and `cut`, run 55 |
-| ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone on the RTL; on the final netlists in release 1.0 | `make latency`; `make latency-netlist` (release 1.0) |
-| tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together, on the RTL; on the final netlists in release 1.0 | `make latency`; `make latency-netlist` (release 1.0) |
-| die area | at most 72,000 um2 | 69,385 um2 (release 1.0) | sign-off, run 54 |
-| width over height | about 2 | 2.01 (release 1.0) | sign-off, run 54 |
-| plain channels and uncovered core | at most 12 um | 10.8 um widest (release 1.0) | `make check-targets` |
-| setup, tone | 0 or better | +28.2 ps | sign-off, SS, run 57 |
-| hold, tone | 0 or better | +11.0 ps | sign-off, FF, run 57 |
-| setup, combiner | 0 or better | +9.0 ps (estimate) | sign-off, SS, run 55 |
-| hold, combiner | 0 or better | +12.0 ps (estimate) | sign-off, FF, run 55 |
-| setup and hold, top | 0 or better | not measured on this design; release 1.0: setup +31.1 ps at SS, hold +17.2 ps at FF | sign-off, run 54 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.65%, combiner 0.80%; top 1.10% in release 1.0 | sign-off, runs 57, 55 and 54 |
-| clock slew at TT | at most 60 ps | tone 39.9 ps, combiner 39.5 ps; top 41.3 ps in release 1.0 | sign-off, runs 57, 55 and 54 |
-| port skew, top | at most 50 ps | 26.7 ps (release 1.0) | sign-off, run 54 |
-| slew at SS, top | at most 320 ps | met on every pin (release 1.0) | sign-off, run 54 |
-| clock skew, combiner | none set | 97.0 ps | sign-off, run 55 |
-| power | none set | tone 15.5 mW, combiner 56.5 mW; top 121.5 mW in release 1.0 | sign-off, runs 57, 55 and 54 |
-| SLVT share | at most 25% | 0% at every level (release 1.0) | `make check-targets` |
-| M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands (release 1.0) | `make check-targets` |
-| coverage, mutants | 90%; 85% all, 70% control | passed at both partitions in sign-off and at their release runs; lines 99.5% or more, branches 98.4% or more; mutants of all and of control: tone 100% and 90%, combiner 93.3% and 85%; top 86.7% and 95% in release 1.0 | runs 55 and 57 and their release runs; run 54 |
-| flat timing | met at SS and FF in both modes | not run on this design; release 1.0: setup +13.9 ps at SS, hold +32.6 ps at SS and +12.2 ps at FF (func, estimates); setup +948.9 ps, hold +12.6 ps at FF (shift, before the shift sessions timed the registers behind the tones' clock gates) | `make flat-timing` |
+| throughput, cycles per bin | at most 8 | 8 | bench `workload` (top bench), run 61 |
+| window bins missed | 0 | 0 | bench `workload`, run 61 |
+| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot, also after markers 3 and 13 cycles apart | benches `latency` and `cut`, run 61 |
+| ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone, on the RTL and on the final netlists | `make latency`, `make latency-netlist` |
+| tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together, on the RTL and on the final netlists | `make latency`, `make latency-netlist` |
+| die area | at most 72,000 um2 | 69,355 um2 | sign-off, run 61 |
+| width over height | about 2 | 2.01 | `make check-targets` |
+| plain channels and uncovered core | at most 12 um | 10.8 um widest uncovered region, 11.9 um across the channel east of the combiner | `make check-targets` |
+| setup, tone | 0 or better | +28.2 ps | sign-off, SS, run 58 |
+| hold, tone | 0 or better | +11.0 ps | sign-off, FF, run 58 |
+| setup, combiner | 0 or better | +9.0 ps (estimate) | sign-off, SS, run 59 |
+| hold, combiner | 0 or better | +12.0 ps (estimate) | sign-off, FF, run 59 |
+| setup, top | 0 or better | +28.9 ps | sign-off, SS, run 61 |
+| hold, top | 0 or better | +9.8 ps | sign-off, FF, run 61 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.65%, combiner 0.80%, top 1.10% | sign-off, runs 58, 59 and 61 |
+| clock slew at TT | at most 60 ps | tone 39.9 ps, combiner 39.5 ps, top 45.9 ps | sign-off, runs 58, 59 and 61 |
+| port skew, top | at most 50 ps | 37.2 ps | sign-off, run 61 |
+| slew at SS, top | at most 320 ps | met on every pin | sign-off, run 61 |
+| clock skew, combiner | none set | 97.0 ps | sign-off, run 59 |
+| power | none set | tone 15.5 mW, combiner 56.5 mW, top 122.0 mW | sign-off, runs 58, 59 and 61 |
+| SLVT share | at most 25% | 0% at every level | `make check-targets` |
+| M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `make check-targets` |
+| coverage, mutants | 90%; 85% all, 70% control | passed at every level; lines 99.5% or more, branches 98.4% or more; mutants of all and of control: tone 100% and 90%, combiner 93.3% and 85%, top 86.7% and 95% | runs 58, 59 and 61 and the release runs |
+| flat timing | met at SS and FF in both modes | func: setup +11.3 ps at SS, hold +31.9 ps at SS and +9.8 ps at FF; shift, with the registers behind the tones' clock gates timed: setup +873.4 ps at SS, hold +10.1 ps at FF | `make flat-timing` on runs 58, 59 and 61 |
 
 A figure marked as an estimate rests on the SRAMs' typical-only timing views
 with a 10% derate (specification, Memories).
@@ -88,23 +86,26 @@ each SRAM already gives, so the drop checks see 50.6 mW of SRAM power in the
 combiner where the specification assumes 28 mW. The run table and the records
 of the runs that decided something are in `runs/`; the bus plan
 (`doc/bus_plan.rst`) gives each segment's repeaters, layers and slacks from
-the release run. The integration notes are in `doc/integration.rst`, with the
-port table of run 54.
+run 61 and flat timing on runs 58, 59 and 61. The integration notes are in
+`doc/integration.rst`, with the port table of run 61.
 
 ### Hand-off
 
-The hand-off below is that of release 1.0. `make handoff` writes into `build/handoff`, from the final databases: the
+`make handoff` writes into `build/handoff`, from the final databases: the
 top's GDS with both partitions' GDS merged, and each partition's GDS; a LEF
 abstract of `otdr_tone`, `otdr_combiner` and `otdr_top`; Liberty timing views
 of each level at SS, TT and FF, each written in a session of its own from
 constraints without driving cells; each level's Verilog netlist with and
 without supply pins; SPEF of each level at each corner; and the constraints
 of each level and mode, the partitions' with their budgets. Its manifest
-(each file's size, SHA-256, run and commit) is committed as
+gives each file's size, SHA-256, run and commit; release 1.0's is committed as
 `runs/release_manifest.tsv`. `make check-handoff` reads the views back in
 fresh sessions: the LEFs with the kit's, the top timed from the partitions'
-views against flat timing (setup +31.1 against +13.9 ps at SS, hold +17.2 against +12.2 ps at FF), and the GDS cell names and sizes
-against the LEFs.
+views against flat timing, and the GDS cell names and sizes against the LEFs.
+On the build of runs 58, 59 and 61 the hand-off was written and its check
+passed, with the top timed from the partitions' views at setup +28.9 ps at SS
+and hold +9.8 ps at FF, where flat timing reads +11.3 and +9.8 ps. That
+hand-off is not a release, so its manifest is not committed.
 
 ### Closed
 
@@ -146,16 +147,16 @@ against the LEFs.
 - The top's setup at SS: the last repair session, at SS alone, which reads
   the divided `axi_clk` as sign-off does (-12.9 ps in run 45, +31.1 ps since
   run 46).
-- Flat timing at SS and FF in both modes, and every bus segment (release
-  1.0).
+- Flat timing at SS and FF in both modes, and every bus segment, in release
+  1.0 and on runs 58, 59 and 61.
 - Hand-off views with their manifest, loaded back by `make check-handoff`.
-  The top timed from the partitions' views reads setup +31.1 ps at SS
-  and hold +17.2 ps at FF where flat timing reads +13.9 and +12.2 ps: the worst
-  flat paths lie inside a partition, which its view does not show; none of
-  flat timing's worst setup or hold paths ends at the top's own registers.
-- Latency evidence: `make latency` on the RTL (also of the current commit)
-  and `make latency-netlist` on release 1.0's final netlists give 3 cycles from the ADC pins to every
-  tone's input register and 2 from every tone's output register to the
+  On runs 58, 59 and 61 the top timed from the partitions' views reads setup
+  +28.9 ps at SS and hold +9.8 ps at FF where flat timing reads +11.3 and
+  +9.8 ps. The worst flat setup path lies inside the combiner, which its view
+  does not show.
+- Latency evidence: `make latency` on the RTL and `make latency-netlist` on
+  the final netlists of runs 58, 59 and 61 give 3 cycles from the ADC pins to
+  every tone's input register and 2 from every tone's output register to the
   combiner's input register.
 - Shot boundaries (record `runs/twelfth_round.rst`): every stage of a tone
   keeps the decimation phase of the shot whose samples it holds, so each
@@ -172,6 +173,12 @@ against the LEFs.
   behind the tones' clock gates in shift mode; the combiner's floorplan check
   (keep-outs, orientation) runs in CI and in `make signoff`, with a refusal
   of each planted fault.
+- The top of the current design (record `runs/thirteenth_round.rst`): a net
+  that an earlier session of the routed repair left with neither wires nor
+  guides gets guides over its pins ahead of each route (the open net of the
+  twelfth round), and each reset synchronizer's first stage is moved beside
+  its second stage, which took the top's clock slew at TT from 64.0 to
+  45.9 ps.
 
 ### Open
 
@@ -179,19 +186,25 @@ against the LEFs.
   about 60% of their wire on M2 to M4 (bus plan, Repeaters and layers) where
   the bus plan routes them in the reserved M6 bands; the flow gives them no
   layer assignment. Timing and slew are met with them as routed.
-- The top of the current design is not built: its routed repair (stage
-  `eco`) left `net4090` (a hold buffer on `scan_in[4]` driving its input
-  buffer, both at the south edge) without wires in its routing session,
-  because the incremental global route of its second and of a trial third
-  route gives it no guide (96,163 guides where the first route had 96,164). The
-  top's sign-off, flat timing, `make handoff`, `make check-targets`, the
-  top's scan shift and the latency on final netlists have not run on the
-  current design (`signoff/pending`).
+- The current design is signed off on the build of the thirteenth round
+  (steps of `make signoff` run one after another in one build folder), not
+  by one `make signoff` from a clean clone of this commit, which takes about
+  four hours.
+- Global placement still pulls each reset synchronizer's first stage to its
+  port; the routed repair moves it (thirteenth round), and the placement
+  script does not.
+- The routed repair's second route, for nets that left wires below M5 inside
+  a partition, destroys their wires, but the incremental global route does
+  not count that as a change, so the router draws them again on their old
+  guides: in run 61, 41 of the 42 nets kept such wires. Sign-off's DRC and
+  LVS pass with them.
 - Two control mutants of the tone survive its own bench: a comb gate's
   reset term in `tone_cic.sv`, whose registers feed a difference that runs
   down to zero in reset anyway, and `strobe_age` without its reset, which the
   ring refills before any marker's first result can leave. No check at the
   ports can tell either apart (`runs/mutants.rst`, `runs/twelfth_round.rst`).
+  Five mutants drawn at the top survive its bench for the same reason, one of
+  them a bit of a tone's NCO that reaches no output (`runs/mutants.rst`).
 - With both corners loaded, the flow reads `axi_clk` paths 64 to 118 ps short
   at SS (the divided clock takes the fast corner's latency up to its
   divider), so only the session at SS alone repairs their setup right.
@@ -237,9 +250,10 @@ numpy runs the model, and pytest its tests.
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
 The CI script (`.ci/run`, which installs its packages and calls `make test`)
-took 18.1 minutes on a fresh clone of commit e8722bb with an empty `build/`
-and an empty home folder, at low priority beside the routing of every level
-(15 cores, 2026-12-26). The top bench's 12 runs took 42 to 46 s together on
-that loaded machine, over the 40 s that `signoff` asks of a bench. `build/`
+took 19.2 minutes on a fresh clone of commit ff0084d with an empty `build/`
+and an empty home folder, at low priority beside the top's release run (15
+cores, 2026-12-26). The top bench's 12 runs took 42 and 43 s together on
+that loaded machine, over the 40 s that `signoff` asks of a bench, and 44 s
+in run 61. `build/`
 holds every result and may be a link to a cache folder. A stage reruns only
 when the content of its inputs changes.
