@@ -123,9 +123,12 @@ previous write response's handshake. It raises ``s_axi_awready`` and
 cycle, holding it until ``s_axi_bready``. It takes a read when
 ``s_axi_arvalid`` is high and no read response is pending, that is from the
 rising edge after the previous read response's handshake, and raises
-``s_axi_arready`` for one cycle. A read of a register or of an unmapped
-address answers in the next cycle. A trace read answers three or four
-``axi_aclk`` cycles after its address is taken. ``s_axi_rvalid`` is held until
+``s_axi_arready`` for one cycle. The slave acts on a transfer only at its
+handshake, the rising edge at which its valids and readies are all high: a
+request whose valids fall before that edge has no effect and gets no
+response. A read of a register or of an unmapped address answers in the next
+cycle. A trace read raises ``s_axi_rvalid`` at the third or fourth rising edge
+of ``axi_aclk`` after its address handshake. ``s_axi_rvalid`` is held until
 ``s_axi_rready``. Each channel has at most one transfer outstanding.
 
 Requests that meet

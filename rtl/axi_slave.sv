@@ -35,15 +35,20 @@ module axi_slave (
   logic write_ready;
   logic read_ready;
   logic trace_wait;
+  logic write_handshake;
+  logic read_handshake;
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
   assign s_axi_arready = read_ready;
 
-  // the register block acts in the cycle where both readies are high, and
-  // never while this domain is in reset, to keep a cut write from taking effect
-  assign write_enable = write_ready & rst_n;
-  assign trace_start = read_ready & read_trace & rst_n;
+  // a transfer takes place only at an edge where its valids and readies are
+  // all high; the register block, the response and a trace read act on that
+  // handshake alone, and never while this domain is in reset
+  assign write_handshake = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign read_handshake = read_ready & s_axi_arvalid;
+  assign write_enable = write_handshake & rst_n;
+  assign trace_start = read_handshake & read_trace & rst_n;
 
   // write channel
   always_ff @(posedge clk) begin
@@ -53,7 +58,7 @@ module axi_slave (
       s_axi_bresp <= 2'b00;
     end else begin
       write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !s_axi_bvalid;
-      if (write_ready) begin
+      if (write_handshake) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp <= write_response;
       end else if (s_axi_bready) begin
@@ -80,9 +85,9 @@ module axi_slave (
       s_axi_rdata <= '0;
     end else begin
       read_ready <= s_axi_arvalid && !read_ready && !trace_wait && !s_axi_rvalid;
-      if (read_ready && read_trace) begin
+      if (read_handshake && read_trace) begin
         trace_wait <= 1'b1;
-      end else if (read_ready) begin
+      end else if (read_handshake) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp <= read_response;
         s_axi_rdata <= read_data;

@@ -1275,6 +1275,44 @@ module otdr_tb;
     join
   endtask
 
+  // a request whose readies come, and whose valids then fall with axi_aresetn in the cycle in
+  // which the readies are high, as a master drives them during reset: no handshake, so no
+  // transfer. No response may come for it, and nothing may change.
+  task automatic cut_before_handshake(input bit write, input logic [15:0] address,
+                                      input logic [31:0] data, input string label);
+    int waited;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = address;
+    if (write) begin
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+    end else begin
+      s_axi_arvalid = 1;
+    end
+    waited = 0;
+    do begin
+      @(posedge axi_aclk);
+      #(drive_delay);
+      if (++waited > TransferLimit) begin
+        report_error($sformatf("%s: no ready for 0x%04h", label, address));
+        break;
+      end
+    end while (write ? !(s_axi_awready && s_axi_wready) : !s_axi_arready);
+    fork
+      axi_reset(AxiResetCycles);
+      repeat (AxiResetCycles + 1) begin
+        @(posedge axi_aclk);
+        #(drive_delay);
+        if (write && s_axi_bvalid)
+          report_error($sformatf("%s: write response with no handshake", label));
+        if (!write && s_axi_rvalid)
+          report_error($sformatf("%s: read response with no handshake", label));
+      end
+    join
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1510,6 +1548,26 @@ module otdr_tb;
     end
     acquire("after axi_aresetn", 1);
     check_trace("after axi_aresetn", 4, 1, bad_bins);
+
+    // requests cut before their handshake: a write of 0 to TRACE_PAIR while it holds 3, a
+    // START with a legal configuration, a register read and a trace read
+    reg_write(AddrTracePair, 32'h3);
+    cut_before_handshake(1, AddrTracePair, 32'h0, "TRACE_PAIR write cut before its handshake");
+    reg_check(AddrTracePair, 32'h3, "TRACE_PAIR after a write cut before its handshake");
+    cut_before_handshake(1, AddrCtrl, 32'h1, "START cut before its handshake");
+    axi_idle(32);
+    reg_read(AddrStatus, status);
+    if (status[StatusBusy])
+      report_error($sformatf("STATUS 0x%08h after a START cut before its handshake", status));
+    program_case();
+    check_configuration("configuration after a START cut before its handshake");
+    cut_before_handshake(0, AddrStatus, 32'h0, "STATUS read cut before its handshake");
+    cut_before_handshake(0, AddrTrace + 16'(4 * 5), 32'h0, "TRACE read cut before its handshake");
+    trace_read(AddrTrace + 16'(4 * 6), data, cycles);
+    if (data !== case_expect[6])
+      report_error($sformatf("read after a trace read cut before its handshake: bin 6 gives 0x%08h, expected 0x%08h",
+                             data, case_expect[6]));
+    check_trace("after requests cut before their handshake", 4, 1, bad_bins);
   endtask
 
   task automatic run_reset_both();
