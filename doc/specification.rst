@@ -99,8 +99,7 @@ then until the sequence ends. That edge is the first of four rising edges of
 ``axi_clk`` that the divider gives, so that every AXI register clears while it
 still has a clock, before it stops with ``axi_clk`` and ``axi_aclk`` low after
 a complete high phase. In all, ``axi_aclk`` rises four to six times after
-``rst_n`` is first sampled low, or not at all when ``rst_n`` is asserted again
-before the divider has restarted. Once the synchronized
+``rst_n`` is first sampled low. Once the synchronized
 ``rst_n`` has been low for 12 ``clk`` cycles, the sequence is held in its
 stopped state with the divider off, which it has reached by then in any case,
 so that a sequencer that powers up in an unknown state is known before the
