@@ -149,7 +149,8 @@ The counts and wire lengths (um) below are those of the routed top of run 61
 (``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
 flat-timing``, 2026-12-26), after the clock tree, routing, the ECO and the
 repair on the final wires, in the second floorplan. Which stage added each
-repeater, and which are hold buffers, was not counted.
+repeater, and which are hold buffers, was not counted. ``scripts/doc_tables.py`` copies
+the table from the record Flat timing.
 
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
@@ -200,7 +201,8 @@ level (``make flat-timing``), in the functional mode. Setup is at SS, hold at
 SS and at FF, in ps.
 
 The figures are from ``make flat-timing`` on the sign-off exports of runs 58,
-59 and 61 (2026-12-26), and the record Flat timing gives the whole run. Every
+59 and 61 (2026-12-26), and the record Flat timing gives the whole run;
+``scripts/doc_tables.py`` copies the table below from that record. Every
 segment meets setup at SS and hold at SS and FF, and so does the whole design
 (setup +11.3 ps at SS, hold +9.8 ps at FF). The scan hops
 between the partitions are not timed for setup in the functional mode. The
@@ -208,29 +210,29 @@ tone's one budget set holds in all four placements: the segments into and out
 of ``u_tone0`` to ``u_tone3`` are the four placements' slacks (specification,
 Port budgets).
 
-==========================  ================  ================  ================
-segment                     setup SS          hold SS           hold FF
-==========================  ================  ================  ================
-``sample.pins``             +138.2            +51.9             +31.2
-``sample.station``          +599.7            +112.7            +66.9
-``sample.tone0``            +425.3            +217.2            +78.8
-``sample.tone1``            +418.0            +217.6            +78.3
-``sample.tone2``            +268.5            +336.3            +148.6
-``sample.tone3``            +208.2            +331.8            +143.9
-``result.tone0``            +571.5            +33.1             +20.5
-``result.combiner0``        +487.4            +153.8            +44.5
-``result.tone1``            +526.2            +43.1             +24.9
-``result.combiner1``        +413.1            +150.3            +42.7
-``result.tone2``            +348.5            +34.1             +10.1
-``result.combiner2``        +261.4            +223.7            +76.3
-``result.tone3``            +301.9            +35.4             +11.5
-``result.combiner3``        +252.4            +261.6            +94.6
-``configuration.combiner``  +368.6            +131.5            +15.3
-``configuration.tone0``     +499.8            +104.6            +15.0
-``configuration.tone1``     +519.0            +101.7            +12.5
-``configuration.tone2``     +321.3            +226.9            +67.5
-``configuration.tone3``     +310.6            +216.9            +60.8
-``trace.request``           +427.1            +233.9            +48.3
-``trace.answer``            +326.4            +95.4             +50.7
-``status.shots``            +377.8            +112.8            +58.7
-==========================  ================  ================  ================
+==========================  ========  =======  =======
+segment                     setup SS  hold SS  hold FF
+==========================  ========  =======  =======
+``sample.pins``             +138.2    +51.9    +31.2
+``sample.station``          +599.7    +112.7   +66.9
+``sample.tone0``            +425.3    +217.2   +78.8
+``sample.tone1``            +418.0    +217.6   +78.3
+``sample.tone2``            +268.5    +336.3   +148.6
+``sample.tone3``            +208.2    +331.8   +143.9
+``result.tone0``            +571.5    +33.1    +20.5
+``result.combiner0``        +487.4    +153.8   +44.5
+``result.tone1``            +526.2    +43.1    +24.9
+``result.combiner1``        +413.1    +150.3   +42.7
+``result.tone2``            +348.5    +34.1    +10.1
+``result.combiner2``        +261.4    +223.7   +76.3
+``result.tone3``            +301.9    +35.4    +11.5
+``result.combiner3``        +252.4    +261.6   +94.6
+``configuration.combiner``  +368.6    +131.5   +15.3
+``configuration.tone0``     +499.8    +104.6   +15.0
+``configuration.tone1``     +519.0    +101.7   +12.5
+``configuration.tone2``     +321.3    +226.9   +67.5
+``configuration.tone3``     +310.6    +216.9   +60.8
+``trace.request``           +427.1    +233.9   +48.3
+``trace.answer``            +326.4    +95.4    +50.7
+``status.shots``            +377.8    +112.8   +58.7
+==========================  ========  =======  =======

@@ -524,29 +524,30 @@ The budgets hold in every placement in flat timing of the whole hierarchy
 functional mode. Each figure
 is the worst slack in ps of the segments that end at or start from the
 partition's ports in that placement (bus plan, Segment slack): setup at SS,
-and the smaller of hold at SS and at FF.
+and the smaller of hold at SS and at FF. ``scripts/doc_tables.py`` writes the
+table from the record Flat timing.
 
-=================  ==========================  ==================  ==================
-placement          segment                     setup at SS         hold
-=================  ==========================  ==================  ==================
-``u_tone0``        ``sample.tone0`` (in)       +425.3              +78.8
-``u_tone0``        ``configuration.tone0``     +499.8              +15.0
-``u_tone0``        ``result.tone0`` (out)      +571.5              +20.5
-``u_tone1``        ``sample.tone1`` (in)       +418.0              +78.3
-``u_tone1``        ``configuration.tone1``     +519.0              +12.5
-``u_tone1``        ``result.tone1`` (out)      +526.2              +24.9
-``u_tone2``        ``sample.tone2`` (in)       +268.5              +148.6
-``u_tone2``        ``configuration.tone2``     +321.3              +67.5
-``u_tone2``        ``result.tone2`` (out)      +348.5              +10.1
-``u_tone3``        ``sample.tone3`` (in)       +208.2              +143.9
-``u_tone3``        ``configuration.tone3``     +310.6              +60.8
-``u_tone3``        ``result.tone3`` (out)      +301.9              +11.5
-``u_combiner``     ``result.combiner0`` to 3   +252.4              +42.7
-``u_combiner``     ``configuration.combiner``  +368.6              +15.3
-``u_combiner``     ``trace.request`` (in)      +427.1              +48.3
-``u_combiner``     ``trace.answer`` (out)      +326.4              +50.7
-``u_combiner``     ``status.shots`` (out)      +377.8              +58.7
-=================  ==========================  ==================  ==================
+==============  ==========================  ===========  ======
+placement       segment                     setup at SS  hold
+==============  ==========================  ===========  ======
+``u_tone0``     ``sample.tone0`` (in)       +425.3       +78.8
+``u_tone0``     ``configuration.tone0``     +499.8       +15.0
+``u_tone0``     ``result.tone0`` (out)      +571.5       +20.5
+``u_tone1``     ``sample.tone1`` (in)       +418.0       +78.3
+``u_tone1``     ``configuration.tone1``     +519.0       +12.5
+``u_tone1``     ``result.tone1`` (out)      +526.2       +24.9
+``u_tone2``     ``sample.tone2`` (in)       +268.5       +148.6
+``u_tone2``     ``configuration.tone2``     +321.3       +67.5
+``u_tone2``     ``result.tone2`` (out)      +348.5       +10.1
+``u_tone3``     ``sample.tone3`` (in)       +208.2       +143.9
+``u_tone3``     ``configuration.tone3``     +310.6       +60.8
+``u_tone3``     ``result.tone3`` (out)      +301.9       +11.5
+``u_combiner``  ``result.combiner0`` to 3   +252.4       +42.7
+``u_combiner``  ``configuration.combiner``  +368.6       +15.3
+``u_combiner``  ``trace.request`` (in)      +427.1       +48.3
+``u_combiner``  ``trace.answer`` (out)      +326.4       +50.7
+``u_combiner``  ``status.shots`` (out)      +377.8       +58.7
+==============  ==========================  ===========  ======
 
 Floorplan
 ---------
