@@ -498,6 +498,12 @@ proc join_synchronizer {name} {
   set clock [[$second findITerm CLK] getNet]
   if {[[$second findITerm D] getNet] eq $output && [[$first findITerm CLK] getNet] eq $clock &&
       abs($first_x - $x) + abs($first_y - $y) < 5 * $unit} return
+  # stages that placement left close together keep their places and any hold cell between them
+  set distance [expr {abs($first_x - $x) + abs($first_y - $y)}]
+  if {$distance < $setting(ECO_ROUTED_SYNCHRONIZER_NEAR) * $unit} {
+    puts $report [format "  %s: first stage %.1f um from the second, left in place" $name [expr {$distance / double($unit)}]]
+    return
+  }
 
   # buffers between the stages
   set removed 0

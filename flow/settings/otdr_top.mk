@@ -96,3 +96,5 @@ ECO_ROUTED_REPEATER_STEP = 80
 # the loads that get repeaters, from this slew on (ps), and the constraints' limit restored after
 ECO_ROUTED_REPEATER_SLEW = 240
 ECO_ROUTED_SLEW_LIMIT = 320
+# a reset synchronizer's first stage this close to its second (um) is left where placement put it
+ECO_ROUTED_SYNCHRONIZER_NEAR = 20
