@@ -10,6 +10,12 @@ and 8 ps hold uncertainty, 5% derates and 10% on the SRAMs. Figures through
 the SRAMs rest on their typical-only view and are estimates. Overflow is the
 total from a global route (M2 to M6, M7 at the top).
 
+Runs 62 to 64 are the fourteenth round (record ``fourteenth_round``), made
+on 2026-12-27: ``make signoff`` in a clean clone of commit f8d3819 (the AXI
+handshake mend) in an empty build folder, whose sign-off runs of the combiner
+(62) and the tone (63) passed with every figure of runs 59 and 58, and whose
+top stopped in its routed repair; the top's eco stage then ran again at commit f9bdcc6 in the same folder, and its sign-off run 64 failed the clocks check on clock slew at TT and the record check.
+
 Runs 58 to 61 are the thirteenth round (record ``thirteenth_round``), made
 on 2026-12-26 in the build folder of the twelfth round: the partitions'
 sign-off runs again on runs 55 and 57's databases, whose exports flat timing
@@ -124,6 +130,9 @@ run  level     change                        synth   stage  WNS     TNS      hol
 59   combiner  run 55's layout, exports      12,365  8_eco  +9.0    0        +12.0  0         0    2,165.1    58.2
 60   top       guides for open nets          5,449   8_eco  +26.4   0        +13.9  0         0    1,288.0    --
 61   top       synchronizer stages joined    5,449   8_eco  +28.9   0        +9.8   0         0    1,288.3    --
+62   combiner  clean clone, f8d3819          12,365  8_eco  +9.0    0        +12.0  0         0    2,165.1    58.2
+63   tone      clean clone, f8d3819          39,886  8_eco  +28.2   0        +11.0  0         0    6,106.7    57.5
+64   top       AXI handshake, f9bdcc6        5,337   8_eco  +8.8    0        +16.9  0         0    1,250.1    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the

@@ -12,7 +12,8 @@ and reads the 1,024-bin trace over AXI4-Lite on the north edge.
 
 ![routed top](doc/images/otdr_top_routed.png)
 
-The routed top of run 61 (373.4 x 185.8 um): the combiner at the
+The routed top of run 64, the current RTL, whose sign-off failed on clock slew
+(373.4 x 185.8 um): the combiner at the
 west over both tone rows, the four tones in two rows and two columns, the
 bottom row mirrored, with the strips and channels between them. The pink
 stripes are the partitions' reserved M6 bands, one across each tone and two
@@ -26,29 +27,34 @@ passed every level's sign-off, the release bars, flat timing and every
 project check in one `make signoff` from a clean clone; the figures of that
 run describe commit 632ffe6 only.
 
-**The current commit mends five faults at the boundaries between shots and
-three project checks (record `runs/twelfth_round.rst`), and every level
-passes its full sign-off on it (record `runs/thirteenth_round.rst`).** The
-build folder was started empty on 2026-12-26 from the RTL and flow of commit
-40abd52. The top's routed repair was then run again from its routed ECO
-with the flow of commit ff0084d, which gives guides to nets that an earlier
-session left without any and joins the reset synchronizers' stages. On that
-build each level's sign-off passed (runs 58 and 59 for the partitions, on the
-databases of runs 57 and 55, and run 61 for the top), and so did the
-hand-off, flat timing and every project check. These are the steps of `make
-signoff`, run one after another in that folder, and not one `make signoff`
-from a clean clone of this commit. The sign-off pending list
-(`signoff/pending`) is empty. The release bars were run on the partitions in
-the twelfth round and on the top in this one.
+**The current commit mends the AXI slave, which now acts on a transfer only at
+its handshake (record `runs/fourteenth_round.rst`); its top is not signed
+off.** `make signoff` in a clean clone of commit f8d3819 (the RTL and
+partitions of this commit) in an empty build folder, on 2026-12-27, built both
+partitions and passed their full sign-off: run 62 (combiner) and run 63
+(tone), with every figure of runs 59 and 58. Its top stopped in the routed
+repair, which took a hold cell between the reset synchronizer's stages for a
+buffer it could not remove; commit f9bdcc6 mends that and the top's ECO was
+run again in the same folder, and its full sign-off run (run 64) failed the
+clocks check: clock slew at TT of 97.0 ps on 15 of 1,296 register clock pins
+(limit 60), the worst at `u_axi.write_data[4]`, and the record check
+(5,337 synthesized cells, 1,250.1 um2 of cells and setup +8.8 ps against
+run 61's 5,449, 1,288.3 um2 and +28.9 ps); its other 27 checks passed. The top's, flat-timing and
+hand-off figures below are therefore those of run 61 (commit ff0084d, the RTL
+before the AXI mend), whose RTL differs from this one only in the AXI
+slave's handshake terms. The sign-off pending list (`signoff/pending`) is
+empty.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | release bars |
 |---|---|---|---|---|
-| `otdr_tone` | 136.8 x 81.0, 134.7 x 78.8 | 53.9%, 57.5% | **PASS**, 27 checks (run 58; run 57 with `--record`) | **PASS**, 27 checks: mutants 100% of all and 90% of control, lines and branches 100% |
-| `otdr_combiner` | 65.1 x 172.8, 63.0 x 170.6 | 52.4%, 58.2% | **PASS**, 28 checks (run 59) | **PASS**, 28 checks: mutants 93.3% and 85%, lines 99.5%, branches 98.4% |
-| `otdr_top` | 373.4 x 185.8, 371.2 x 183.6 | not a target (its core includes the partitions) | **PASS**, 29 checks (run 61, with `--record`; run 60 failed) | **PASS**, 30 checks: mutants 86.7% of all and 95% of control, lines 99.6%, branches 99.1% |
+| `otdr_tone` | 136.8 x 81.0, 134.7 x 78.8 | 53.9%, 57.5% | **PASS**, 26 checks (run 63, clean clone of f8d3819, lock not applicable there; run 57 with `--record`) | **PASS**, 27 checks: mutants 100% of all and 90% of control, lines and branches 100% |
+| `otdr_combiner` | 65.1 x 172.8, 63.0 x 170.6 | 52.4%, 58.2% | **PASS**, 27 checks (run 62, clean clone of f8d3819, lock not applicable there) | **PASS**, 28 checks: mutants 93.3% and 85%, lines 99.5%, branches 98.4% |
+| `otdr_top` | 373.4 x 185.8, 371.2 x 183.6 | not a target (its core includes the partitions) | current RTL: **FAIL**, clock slew at TT 97.0 ps on 15 of 1,296 pins (run 64, which also failed its record check against run 61's figures; its other 27 checks passed, DRC and LVS among them)); RTL before the AXI mend: **PASS**, 29 checks (run 61, with `--record`) | run 61's design: **PASS**, 30 checks: mutants 86.7% of all and 95% of control, lines 99.6%, branches 99.1%; current RTL: lock, design, bench, coverage and mutants pass with the same figures |
 
-The figures below come from runs 58, 59 and 61 and from the project's checks
-on the same build (record `runs/thirteenth_round.rst`).
+The partitions' figures below come from runs 62 and 63, which repeat those of
+runs 58 and 59; the top's, flat timing's and the hand-off's come from run 61
+and the project's checks on its build (record `runs/thirteenth_round.rst`),
+the RTL before the AXI mend.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -60,21 +66,21 @@ on the same build (record `runs/thirteenth_round.rst`).
 | die area | at most 72,000 um2 | 69,355 um2 | sign-off, run 61 |
 | width over height | about 2 | 2.01 | `make check-targets` |
 | plain channels and uncovered core | at most 12 um | 10.8 um widest uncovered region, 11.9 um across the channel east of the combiner | `make check-targets` |
-| setup, tone | 0 or better | +28.2 ps | sign-off, SS, run 58 |
-| hold, tone | 0 or better | +11.0 ps | sign-off, FF, run 58 |
-| setup, combiner | 0 or better | +9.0 ps (estimate) | sign-off, SS, run 59 |
-| hold, combiner | 0 or better | +12.0 ps (estimate) | sign-off, FF, run 59 |
+| setup, tone | 0 or better | +28.2 ps | sign-off, SS, run 63 |
+| hold, tone | 0 or better | +11.0 ps | sign-off, FF, run 63 |
+| setup, combiner | 0 or better | +9.0 ps (estimate) | sign-off, SS, run 62 |
+| hold, combiner | 0 or better | +12.0 ps (estimate) | sign-off, FF, run 62 |
 | setup, top | 0 or better | +28.9 ps | sign-off, SS, run 61 |
 | hold, top | 0 or better | +9.8 ps | sign-off, FF, run 61 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.65%, combiner 0.80%, top 1.10% | sign-off, runs 58, 59 and 61 |
-| clock slew at TT | at most 60 ps | tone 39.9 ps, combiner 39.5 ps, top 45.9 ps | sign-off, runs 58, 59 and 61 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.65%, combiner 0.80%, top 1.10% | sign-off, runs 63, 62 and 61 |
+| clock slew at TT | at most 60 ps | tone 39.9 ps, combiner 39.5 ps, top 45.9 ps | sign-off, runs 63, 62 and 61 |
 | port skew, top | at most 50 ps | 37.2 ps | sign-off, run 61 |
 | slew at SS, top | at most 320 ps | met on every pin | sign-off, run 61 |
-| clock skew, combiner | none set | 97.0 ps | sign-off, run 59 |
-| power | none set | tone 15.5 mW, combiner 56.5 mW, top 122.0 mW | sign-off, runs 58, 59 and 61 |
+| clock skew, combiner | none set | 97.0 ps | sign-off, run 62 |
+| power | none set | tone 15.5 mW, combiner 56.5 mW, top 122.0 mW | sign-off, runs 63, 62 and 61 |
 | SLVT share | at most 25% | 0% at every level | `make check-targets` |
 | M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `make check-targets` |
-| coverage, mutants | 90%; 85% all, 70% control | passed at every level; lines 99.5% or more, branches 98.4% or more; mutants of all and of control: tone 100% and 90%, combiner 93.3% and 85%, top 86.7% and 95% | runs 58, 59 and 61 and the release runs |
+| coverage, mutants | 90%; 85% all, 70% control | passed at every level; lines 99.5% or more, branches 98.4% or more; mutants of all and of control: tone 100% and 90%, combiner 93.3% and 85%, top 86.7% and 95% | runs 63, 62 and 61, the release runs and the top's function run on the current RTL |
 | flat timing | met at SS and FF in both modes | func: setup +11.3 ps at SS, hold +31.9 ps at SS and +9.8 ps at FF; shift, with the registers behind the tones' clock gates timed: setup +873.4 ps at SS, hold +10.1 ps at FF | `make flat-timing` on runs 58, 59 and 61 |
 
 A figure marked as an estimate rests on the SRAMs' typical-only timing views
@@ -173,12 +179,18 @@ hand-off is not a release, so its manifest is not committed.
   behind the tones' clock gates in shift mode; the combiner's floorplan check
   (keep-outs, orientation) runs in CI and in `make signoff`, with a refusal
   of each planted fault.
-- The top of the current design (record `runs/thirteenth_round.rst`): a net
-  that an earlier session of the routed repair left with neither wires nor
-  guides gets guides over its pins ahead of each route (the open net of the
-  twelfth round), and each reset synchronizer's first stage is moved beside
-  its second stage, which took the top's clock slew at TT from 64.0 to
-  45.9 ps.
+- AXI handshakes (record `runs/fourteenth_round.rst`): the slave's register
+  writes, write responses, read responses and trace-read starts act only at
+  the transfer's handshake. The top bench's run `reset_axi` cuts a write, a
+  START, a register read and a trace read before their handshakes with
+  `axi_aresetn`; it fails on the RTL before the mend (35 errors) and passes
+  now.
+- The top of the design before the AXI mend (record
+  `runs/thirteenth_round.rst`): a net that an earlier session of the routed
+  repair left with neither wires nor guides gets guides over its pins ahead of
+  each route (the open net of the twelfth round), and each reset
+  synchronizer's first stage is moved beside its second stage, which took the
+  top's clock slew at TT from 64.0 to 45.9 ps.
 
 ### Open
 
@@ -186,13 +198,25 @@ hand-off is not a release, so its manifest is not committed.
   about 60% of their wire on M2 to M4 (bus plan, Repeaters and layers) where
   the bus plan routes them in the reserved M6 bands; the flow gives them no
   layer assignment. Timing and slew are met with them as routed.
-- The current design is signed off on the build of the thirteenth round
-  (steps of `make signoff` run one after another in one build folder), not
-  by one `make signoff` from a clean clone of this commit, which takes about
-  four hours.
-- Global placement still pulls each reset synchronizer's first stage to its
-  port; the routed repair moves it (thirteenth round), and the placement
-  script does not.
+- The top of the current RTL has no passing sign-off run (record
+  `runs/fourteenth_round.rst`): its layout was routed through the ECO at
+  commit f9bdcc6 (setup +8.8 ps at SS, hold +16.9 ps at FF and 0 router
+  violations in the flow's last reading), and its full sign-off run 64 failed
+  the clock slew at TT: 97.0 ps on 15 of 1,296 register clock pins, the worst
+  at `u_axi.write_data[4]`, against 60 ps. The routed repair had read 112.5 ps
+  at SS on the `axi_clk` leaf net `clknet_3_3__leaf_axi_clk_north_regs` and
+  upsized its driver to `BUFx16f`; whether the 15 pins lie on that net, and
+  why the leaf is that slow, was not examined. `make flat-timing-eco`, on the
+  flow's own final databases, passes every session (setup +8.8 ps at SS, hold
+  +11.0 ps at FF), and the top's scan shift, `xcheck`, `latency-netlist` and
+  `check-targets` pass on this layout. The flat timing on sign-off exports,
+  the hand-off, the port table, the bus plan and the port budgets are still
+  those of run 61's design, and no `make signoff` of this commit has run to
+  its end.
+- The placement script does not keep a reset synchronizer's stages together:
+  it pulled each first stage to its port in the thirteenth round's build and
+  left them 6.0 and 6.5 um from their second stages in the fourteenth's. The
+  routed repair joins stages 20 um or more apart.
 - The routed repair's second route, for nets that left wires below M5 inside
   a partition, destroys their wires, but the incremental global route does
   not count that as a change, so the router draws them again on their old
@@ -250,10 +274,10 @@ numpy runs the model, and pytest its tests.
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
 The CI script (`.ci/run`, which installs its packages and calls `make test`)
-took 19.2 minutes on a fresh clone of commit ff0084d with an empty `build/`
-and an empty home folder, at low priority beside the top's release run (15
-cores, 2026-12-26). The top bench's 12 runs took 42 and 43 s together on
-that loaded machine, over the 40 s that `signoff` asks of a bench, and 44 s
-in run 61. `build/`
+took 22.5 minutes on a fresh clone of commit 977ffbe with an empty `build/`
+and an empty home folder, at low priority beside the partitions' layout and
+sign-off (15 cores, 2026-12-27). The top bench's 12 runs took 46 s together
+in the top's function run on the current RTL, over the 40 s that `signoff`
+asks of a bench. `build/`
 holds every result and may be a link to a cache folder. A stage reruns only
 when the content of its inputs changes.
