@@ -142,9 +142,13 @@ failed the clocks check::
     fail slew/func/TT: 97.027 ps (at most 60), u_axi.write_data[4]$_DFFE_PN_/CLK; 15 of 1296 pins over
 
 The routed repair had read 112.5 ps at SS on
-``clknet_3_3__leaf_axi_clk_north_regs`` and upsized its driver from
-``BUFx12_ASAP7_75t_L`` to ``BUFx16f``; which net the 15 pins hang on, and why,
-was not examined in this round. It also failed the record check, against run 61's figures, and passed
+``clknet_3_3__leaf_axi_clk_north_regs`` and upsized its driver. A session on
+the final database shows that the 15 pins are that net's loads: its driver
+(``BUFx24_ASAP7_75t_L``) stands at x = 95.3 um and its loads spread to x =
+176.0 um along the north strip, so one leaf of the ``axi_clk`` tree is 81 um
+long. Why the tree builder left it so was not examined.
+
+Run 64 also failed the record check, against run 61's figures, and passed
 the other 27 checks, DRC (1,807 s) and LVS among them::
 
     fail cell_area_um2: 1250.1, recorded as 1288.3 (within 25.8)
@@ -188,7 +192,7 @@ Not done
 --------
 
 The top of the current RTL is not signed off: run 64 failed its clock slew at
-TT, whose cause is not examined, and its record check. ``make flat-timing`` on
+TT on one 81 um leaf of the ``axi_clk`` tree, and its record check. ``make flat-timing`` on
 sign-off exports, its refusal, the hand-off and its check, and the port table
 have not run on this build, so ``runs/flat_timing.rst``, the bus plan, the
 port budgets and the integration notes still give run 61's figures. No ``make

@@ -205,14 +205,15 @@ hand-off is not a release, so its manifest is not committed.
   the clock slew at TT: 97.0 ps on 15 of 1,296 register clock pins, the worst
   at `u_axi.write_data[4]`, against 60 ps. The routed repair had read 112.5 ps
   at SS on the `axi_clk` leaf net `clknet_3_3__leaf_axi_clk_north_regs` and
-  upsized its driver to `BUFx16f`; whether the 15 pins lie on that net, and
-  why the leaf is that slow, was not examined. `make flat-timing-eco`, on the
-  flow's own final databases, passes every session (setup +8.8 ps at SS, hold
-  +11.0 ps at FF), and the top's scan shift, `xcheck`, `latency-netlist` and
-  `check-targets` pass on this layout. The flat timing on sign-off exports,
-  the hand-off, the port table, the bus plan and the port budgets are still
-  those of run 61's design, and no `make signoff` of this commit has run to
-  its end.
+  upsized its driver. The 15 pins are that net's loads: a session on the final
+  database shows its driver (`BUFx24_ASAP7_75t_L`) at x = 95.3 um and its
+  loads spread to x = 176.0 um along the north strip, one leaf 81 um long.
+  `make flat-timing-eco`, on the flow's own final databases, passes every
+  session (setup +8.8 ps at SS, hold +11.0 ps at FF), and the top's scan
+  shift, `xcheck`, `latency-netlist` and `check-targets` pass on this layout.
+  The flat timing on sign-off exports, the hand-off, the port table, the bus
+  plan and the port budgets are still those of run 61's design, and no `make
+  signoff` of this commit has run to its end.
 - The placement script does not keep a reset synchronizer's stages together:
   it pulled each first stage to its port in the thirteenth round's build and
   left them 6.0 and 6.5 um from their second stages in the fourteenth's. The
