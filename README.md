@@ -37,13 +37,13 @@ repair, which took a hold cell between the reset synchronizer's stages for a
 buffer it could not remove; commit f9bdcc6 mends that and the top's ECO was
 run again in the same folder, and its full sign-off run (run 64) failed the
 clocks check: clock slew at TT of 97.0 ps on 15 of 1,296 register clock pins
-(limit 60), the worst at `u_axi.write_data[4]`, and the record check
-(5,337 synthesized cells, 1,250.1 um2 of cells and setup +8.8 ps against
-run 61's 5,449, 1,288.3 um2 and +28.9 ps); its other 27 checks passed. The top's, flat-timing and
-hand-off figures below are therefore those of run 61 (commit ff0084d, the RTL
-before the AXI mend), whose RTL differs from this one only in the AXI
-slave's handshake terms. The sign-off pending list (`signoff/pending`) is
-empty.
+(limit 60), the worst at `u_axi.write_data[4]`, and the record check (5,337
+synthesized cells, 1,250.1 um2 of cells and setup +8.8 ps against run 61's
+5,449, 1,288.3 um2 and +28.9 ps); its other 27 checks passed. The top's,
+flat-timing and hand-off figures below are therefore those of run 61 (commit
+ff0084d, the RTL before the AXI mend), whose RTL differs from this one only in
+the AXI slave's handshake terms. The sign-off pending list (`signoff/pending`)
+is empty.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | release bars |
 |---|---|---|---|---|
