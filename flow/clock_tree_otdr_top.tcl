@@ -131,14 +131,19 @@ clock_tree_synthesis -clk_nets $region_nets -root_buf BUFx12_ASAP7_75t_$vt \
 # The builder's clusters do not always keep to their diameter: in run 44 one leaf of channel a
 # drove 21 clock pins spread over 110 um of the channel, from y = 17 to 127 um, and its
 # farthest pins reached 71 ps of slew at SS after routing (63 ps at TT, limit 60) with a
-# BUFx12, and 65 with a BUFx16f. A leaf whose pins span more than CTS_LEAF_SPAN along its
-# longer side is cut, in the order of its pins along that side, into groups that each span
-# at most CTS_LEAF_SPAN. The group nearest the driver keeps it, moved to the group's centre,
-# and each other group gets a copy of the driver at its own centre, on the driver's input net.
+# BUFx12, and 65 with a BUFx16f. A leaf whose pins and driver span more than CTS_LEAF_SPAN
+# along its longer side is cut, in the order of its pins along that side, into groups that
+# each span at most CTS_LEAF_SPAN. The group nearest the driver keeps it, moved to the group's
+# centre, and each other group gets a copy of the driver at its own centre, on the driver's
+# input net.
+# The forwarded clock's output buffer makes the builder split axi_clk's north region into a
+# macro tree and a register tree, and the register tree is an H-tree without clusters, whose
+# leaves are named clknet_<level>_<index>__leaf_*. In run 64 one such leaf had its driver at
+# x = 94 um and its 15 pins from 140 to 176 um, and they reached 97 ps of slew at TT.
 set leaf_span [expr {round($setting(CTS_LEAF_SPAN) * $unit)}]
 set leaf_copies 0
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} continue
+  if {![string match clknet_*leaf_* [$net getName]]} continue
   set driver [driver_of $net]
   if {$driver eq ""} continue
   set sinks {}
@@ -147,8 +152,9 @@ foreach net [$block getNets] {
     lappend sinks [list $iterm $x $y]
   }
   if {[llength $sinks] < 2} continue
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
+  lassign [[$driver findITerm Y] getAvgXY] - driver_x driver_y
+  set xs [concat [lmap sink $sinks {lindex $sink 1}] $driver_x]
+  set ys [concat [lmap sink $sinks {lindex $sink 2}] $driver_y]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {max($dx, $dy) <= $leaf_span} continue
@@ -167,7 +173,6 @@ foreach net [$block getNets] {
     lappend group $sink
   }
   lappend groups $group
-  lassign [[$driver findITerm Y] getAvgXY] - driver_x driver_y
   set centres {}
   set nearest 0
   set nearest_distance ""
