@@ -111,9 +111,8 @@ flat-timing-refuses:
 	fi
 	grep -E "setup slack -[0-9.]+ ps at tx_trigger" build/flat/refuses/miss.log
 	grep -E "hold slack -[0-9.]+ ps at tx_trigger" build/flat/refuses/miss.log
-	{ cat constraints/otdr_top.func.sdc; \
-	  echo 'unset_input_delay {*}$$adc_clock -max [get_ports adc_marker]'; \
-	  echo 'unset_input_delay {*}$$adc_clock -min [get_ports adc_marker]'; } > build/flat/refuses/unset.sdc
+	sed 's/adc_y\[\*\] adc_marker}/adc_y[*]}/' constraints/otdr_top.func.sdc > build/flat/refuses/unset.sdc
+	! grep -q 'adc_marker' build/flat/refuses/unset.sdc
 	if MODE=func CORNER=SS FLAT_INPUT=$(FLAT_INPUT) FLAT_OUTPUT=build/flat/refuses/unset \
 	  FLAT_SDC=build/flat/refuses/unset.sdc $(FLAT_STA) scripts/flat_timing.tcl > build/flat/refuses/unset.log 2>&1; then \
 	  echo "flat timing passed an input without an input delay"; exit 1; \
