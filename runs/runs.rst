@@ -10,6 +10,12 @@ and 8 ps hold uncertainty, 5% derates and 10% on the SRAMs. Figures through
 the SRAMs rest on their typical-only view and are estimates. Overflow is the
 total from a global route (M2 to M6, M7 at the top).
 
+Runs 65 and 66 are the fifteenth round (record ``fifteenth_round``), made on
+2026-12-27 in the fourteenth round's build folder: the top built again from
+its clock tree at commit f553e92, whose long-leaf step also takes the
+builder's H-tree leaves, judged by a full sign-off run with ``--record`` (65)
+and one with ``--release`` (66), both SIGNOFF PASS.
+
 Runs 62 to 64 are the fourteenth round (record ``fourteenth_round``), made
 on 2026-12-27: ``make signoff`` in a clean clone of commit f8d3819 (the AXI
 handshake mend) in an empty build folder, whose sign-off runs of the combiner
@@ -133,6 +139,8 @@ run  level     change                        synth   stage  WNS     TNS      hol
 62   combiner  clean clone, f8d3819          12,365  8_eco  +9.0    0        +12.0  0         0    2,165.1    58.2
 63   tone      clean clone, f8d3819          39,886  8_eco  +28.2   0        +11.0  0         0    6,106.7    57.5
 64   top       AXI handshake, f9bdcc6        5,337   8_eco  +8.8    0        +16.9  0         0    1,250.1    --
+65   top       axi_clk leaves cut, f553e92   5,337   8_eco  +28.0   0        +15.6  0         0    1,249.6    --
+66   top       run 65 with --release         5,337   8_eco  +28.0   0        +15.6  0         0    1,249.6    --
 ===  ========  ============================  ======  =====  ======  =======  =====  ========  ===  =========  ====
 
 Runs 39 to 41 are the seventh round; the record ``seventh_round`` gives the

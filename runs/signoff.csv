@@ -32,16 +32,16 @@ otdr_tone,wire_length_um,150952
 otdr_top,bench_bin_cycles,8
 otdr_top,bench_marker_latency,36
 otdr_top,bench_missed_bins,0
-otdr_top,cell_area_um2,1288.32
+otdr_top,cell_area_um2,1249.62
 otdr_top,core_area_um2,68151.6
 otdr_top,die_area_um2,69354.6
 otdr_top,excepted_endpoints,49
 otdr_top,exceptions,14
-otdr_top,hold_slack_ns,0.009783
+otdr_top,hold_slack_ns,0.015626
 otdr_top,max_delays_ns,1
 otdr_top,period_ns,1
-otdr_top,power_mw,121.987
-otdr_top,setup_slack_ns,0.028901
-otdr_top,synth_cells,5449
+otdr_top,power_mw,121.954
+otdr_top,setup_slack_ns,0.02803
+otdr_top,synth_cells,5337
 otdr_top,timed_endpoints,7081
-otdr_top,wire_length_um,165041
+otdr_top,wire_length_um,163325
