@@ -145,9 +145,9 @@ tones shares its trunk, so its repeaters are counted in both rows. The bits
 are the nets at the segment's partition pins, or at its start registers for
 ``sample.pins`` and ``sample.station``.
 
-The counts and wire lengths (um) below are those of the routed top of run 61
+The counts and wire lengths (um) below are those of the routed top of run 65
 (``build/otdr_top/8_eco.odb``, read by ``scripts/bus_layers.tcl`` in ``make
-flat-timing``, 2026-12-26), after the clock tree, routing, the ECO and the
+flat-timing``, 2026-12-27), after the clock tree, routing, the ECO and the
 repair on the final wires, in the second floorplan. Which stage added each
 repeater, and which are hold buffers, was not counted. ``scripts/doc_tables.py`` copies
 the table from the record Flat timing.
@@ -155,28 +155,28 @@ the table from the record Flat timing.
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 segment                 bits  repeaters  depth  M1   M2      M3      M4      M5      M6      M7     total    longest
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
-sample.pins             41    163        4      0.0  217.8   431.7   94.0    10.1    0.0     0.0    753.6    66.8
-sample.station          40    173        4      0.0  404.1   2248.0  490.9   2209.1  2742.5  98.0   8192.6   185.7
-sample.tone0            41    48         2      0.0  69.0    879.8   178.3   740.8   13.9    77.8   1959.6   79.4
-sample.tone1            41    48         2      0.0  68.8    878.5   179.0   742.6   13.9    77.8   1960.6   79.4
-sample.tone2            41    123        5      0.0  1766.1  1156.8  2058.0  673.8   2073.7  172.2  7900.6   158.0
-sample.tone3            41    133        6      0.0  1774.0  1284.9  2062.6  673.8   2073.7  172.2  8041.2   158.0
-result.tone0            82    41         1      0.0  115.5   330.4   164.7   21.5    0.0     0.0    632.1    13.2
-result.combiner0        82    82         1      0.0  309.6   573.8   421.0   30.7    0.0     0.0    1335.2   31.2
-result.tone1            82    22         1      0.0  120.7   392.2   199.6   0.0     0.0     0.0    712.5    32.8
-result.combiner1        82    82         1      0.0  402.4   1508.3  270.9   118.0   0.0     0.0    2299.6   73.1
-result.tone2            82    82         7      0.0  440.6   400.2   273.4   69.4    0.9     0.0    1184.4   83.9
-result.combiner2        82    360        8      0.0  2823.1  3494.1  5231.7  2811.8  4536.7  872.8  19770.2  224.3
-result.tone3            82    75         7      0.0  310.9   469.1   209.3   39.5    183.6   0.0    1212.3   141.4
-result.combiner3        82    425        9      0.0  3853.8  4638.6  4338.6  2646.9  4416.5  335.9  20230.3  218.1
-configuration.combiner  155   177        3      0.0  479.1   1576.3  867.6   219.2   39.9    0.0    3182.1   61.4
-configuration.tone0     60    68         2      0.0  516.2   358.8   906.1   69.5    28.2    0.0    1878.8   57.5
-configuration.tone1     60    61         2      0.0  660.9   409.9   753.4   63.6    108.7   0.0    1996.3   57.0
-configuration.tone2     60    132        4      0.0  2852.3  452.5   4379.2  95.0    172.7   0.0    7951.7   136.1
-configuration.tone3     60    131        4      0.0  3668.5  450.3   2799.2  56.2    884.4   0.0    7858.5   135.6
-trace.request           12    24         2      0.0  48.4    85.6    367.3   38.8    451.5   0.0    991.6    86.4
-trace.answer            33    0          0      0.0  142.8   17.3    977.6   65.2    612.7   5.3    1820.9   69.7
-status.shots            17    1          1      0.0  80.0    38.5    345.2   30.9    0.0     0.0    494.5    34.8
+sample.pins             41    164        4      0.0  165.9   404.7   138.6   17.3    70.0    0.0    796.6    72.7
+sample.station          40    171        4      0.0  608.0   1462.9  745.0   2344.0  2858.6  74.9   8093.4   196.0
+sample.tone0            41    49         2      0.0  83.0    806.7   235.8   796.2   17.0    69.5   2008.2   85.6
+sample.tone1            41    49         2      0.0  83.1    802.3   238.2   799.2   17.0    69.5   2009.3   85.6
+sample.tone2            41    111        5      0.0  1622.1  1292.5  2123.0  506.6   1599.2  55.7   7199.1   153.2
+sample.tone3            41    118        5      0.0  1624.8  1380.4  2128.5  506.6   1599.2  55.7   7295.2   153.2
+result.tone0            82    6          1      0.0  89.7    340.6   171.3   3.0     0.0     0.0    604.7    14.1
+result.combiner0        82    82         1      0.0  332.3   622.9   409.1   6.7     0.3     0.0    1371.2   18.5
+result.tone1            82    0          0      0.0  67.6    397.9   240.7   0.0     0.0     0.0    706.2    24.5
+result.combiner1        82    82         1      0.0  393.5   1537.5  287.4   99.2    0.0     0.0    2317.6   67.0
+result.tone2            82    34         5      0.0  374.4   425.3   241.1   30.0    80.7    0.0    1151.5   163.2
+result.combiner2        82    369        8      0.0  2924.7  3816.2  5240.4  2804.4  4463.9  920.1  20169.5  204.3
+result.tone3            82    52         5      0.0  298.5   361.4   130.2   58.7    277.1   40.6   1166.6   192.0
+result.combiner3        82    445        9      0.0  3947.3  4760.9  4018.3  2545.6  4642.2  738.6  20652.7  219.8
+configuration.combiner  155   178        4      0.0  546.5   1661.1  734.1   187.9   46.8    0.0    3176.4   68.4
+configuration.tone0     60    79         2      0.0  340.8   293.8   1044.5  45.2    17.2    0.0    1741.5   56.8
+configuration.tone1     60    67         2      0.0  615.5   375.6   1211.5  54.1    65.1    0.0    2321.9   66.1
+configuration.tone2     60    126        4      0.0  2957.6  367.7   3366.0  78.5    688.9   0.0    7458.8   132.3
+configuration.tone3     60    129        4      0.0  2924.5  439.1   3088.9  58.6    1023.5  0.0    7534.5   138.2
+trace.request           12    24         2      0.0  176.4   69.7    383.3   25.4    274.6   0.0    929.2    79.6
+trace.answer            33    0          0      0.0  148.2   44.9    1237.8  90.4    350.0   2.0    1873.3   70.3
+status.shots            17    2          1      0.0  163.4   72.0    296.6   18.9    89.8    0.0    640.6    44.8
 ======================  ====  =========  =====  ===  ======  ======  ======  ======  ======  =====  =======  =======
 
 Feedthroughs
@@ -200,11 +200,11 @@ hierarchy with the parasitics that the sign-off command extracts from each
 level (``make flat-timing``), in the functional mode. Setup is at SS, hold at
 SS and at FF, in ps.
 
-The figures are from ``make flat-timing`` on the sign-off exports of runs 58,
-59 and 61 (2026-12-26), and the record Flat timing gives the whole run;
+The figures are from ``make flat-timing`` on the sign-off exports of runs 62,
+63 and 65 (2026-12-27), and the record Flat timing gives the whole run;
 ``scripts/doc_tables.py`` copies the table below from that record. Every
 segment meets setup at SS and hold at SS and FF, and so does the whole design
-(setup +11.3 ps at SS, hold +9.8 ps at FF). The scan hops
+(setup +3.3 ps at SS, hold +11.0 ps at FF). The scan hops
 between the partitions are not timed for setup in the functional mode. The
 tone's one budget set holds in all four placements: the segments into and out
 of ``u_tone0`` to ``u_tone3`` are the four placements' slacks (specification,
@@ -213,26 +213,26 @@ Port budgets).
 ==========================  ========  =======  =======
 segment                     setup SS  hold SS  hold FF
 ==========================  ========  =======  =======
-``sample.pins``             +138.2    +51.9    +31.2
-``sample.station``          +599.7    +112.7   +66.9
-``sample.tone0``            +425.3    +217.2   +78.8
-``sample.tone1``            +418.0    +217.6   +78.3
-``sample.tone2``            +268.5    +336.3   +148.6
-``sample.tone3``            +208.2    +331.8   +143.9
-``result.tone0``            +571.5    +33.1    +20.5
-``result.combiner0``        +487.4    +153.8   +44.5
-``result.tone1``            +526.2    +43.1    +24.9
-``result.combiner1``        +413.1    +150.3   +42.7
-``result.tone2``            +348.5    +34.1    +10.1
-``result.combiner2``        +261.4    +223.7   +76.3
-``result.tone3``            +301.9    +35.4    +11.5
-``result.combiner3``        +252.4    +261.6   +94.6
-``configuration.combiner``  +368.6    +131.5   +15.3
-``configuration.tone0``     +499.8    +104.6   +15.0
-``configuration.tone1``     +519.0    +101.7   +12.5
-``configuration.tone2``     +321.3    +226.9   +67.5
-``configuration.tone3``     +310.6    +216.9   +60.8
-``trace.request``           +427.1    +233.9   +48.3
-``trace.answer``            +326.4    +95.4    +50.7
-``status.shots``            +377.8    +112.8   +58.7
+``sample.pins``             +108.4    +167.8   +79.7
+``sample.station``          +588.1    +91.7    +46.7
+``sample.tone0``            +460.7    +196.4   +68.2
+``sample.tone1``            +459.5    +200.4   +70.0
+``sample.tone2``            +251.9    +302.3   +130.1
+``sample.tone3``            +248.6    +310.4   +136.1
+``result.tone0``            +539.5    +53.1    +26.4
+``result.combiner0``        +511.3    +134.8   +32.2
+``result.tone1``            +522.0    +53.8    +31.6
+``result.combiner1``        +524.3    +138.9   +37.5
+``result.tone2``            +361.1    +31.4    +16.2
+``result.combiner2``        +265.0    +207.0   +67.0
+``result.tone3``            +353.1    +35.1    +15.2
+``result.combiner3``        +207.5    +237.3   +101.6
+``configuration.combiner``  +369.3    +135.8   +16.3
+``configuration.tone0``     +522.4    +112.3   +13.7
+``configuration.tone1``     +458.8    +114.9   +15.0
+``configuration.tone2``     +343.0    +212.7   +53.6
+``configuration.tone3``     +327.2    +197.5   +47.3
+``trace.request``           +432.2    +245.7   +53.3
+``trace.answer``            +346.1    +133.7   +68.9
+``status.shots``            +447.8    +168.5   +93.6
 ==========================  ========  =======  =======

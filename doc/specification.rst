@@ -520,7 +520,7 @@ routes. In shift mode every port has 3000 ps in and out of the 10 ns clock.
 Every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 
 The budgets hold in every placement in flat timing of the whole hierarchy
-(``make flat-timing``) on the sign-off exports of runs 58, 59 and 61, in the
+(``make flat-timing``) on the sign-off exports of runs 62, 63 and 65, in the
 functional mode. Each figure
 is the worst slack in ps of the segments that end at or start from the
 partition's ports in that placement (bus plan, Segment slack): setup at SS,
@@ -530,23 +530,23 @@ table from the record Flat timing.
 ==============  ==========================  ===========  ======
 placement       segment                     setup at SS  hold
 ==============  ==========================  ===========  ======
-``u_tone0``     ``sample.tone0`` (in)       +425.3       +78.8
-``u_tone0``     ``configuration.tone0``     +499.8       +15.0
-``u_tone0``     ``result.tone0`` (out)      +571.5       +20.5
-``u_tone1``     ``sample.tone1`` (in)       +418.0       +78.3
-``u_tone1``     ``configuration.tone1``     +519.0       +12.5
-``u_tone1``     ``result.tone1`` (out)      +526.2       +24.9
-``u_tone2``     ``sample.tone2`` (in)       +268.5       +148.6
-``u_tone2``     ``configuration.tone2``     +321.3       +67.5
-``u_tone2``     ``result.tone2`` (out)      +348.5       +10.1
-``u_tone3``     ``sample.tone3`` (in)       +208.2       +143.9
-``u_tone3``     ``configuration.tone3``     +310.6       +60.8
-``u_tone3``     ``result.tone3`` (out)      +301.9       +11.5
-``u_combiner``  ``result.combiner0`` to 3   +252.4       +42.7
-``u_combiner``  ``configuration.combiner``  +368.6       +15.3
-``u_combiner``  ``trace.request`` (in)      +427.1       +48.3
-``u_combiner``  ``trace.answer`` (out)      +326.4       +50.7
-``u_combiner``  ``status.shots`` (out)      +377.8       +58.7
+``u_tone0``     ``sample.tone0`` (in)       +460.7       +68.2
+``u_tone0``     ``configuration.tone0``     +522.4       +13.7
+``u_tone0``     ``result.tone0`` (out)      +539.5       +26.4
+``u_tone1``     ``sample.tone1`` (in)       +459.5       +70.0
+``u_tone1``     ``configuration.tone1``     +458.8       +15.0
+``u_tone1``     ``result.tone1`` (out)      +522.0       +31.6
+``u_tone2``     ``sample.tone2`` (in)       +251.9       +130.1
+``u_tone2``     ``configuration.tone2``     +343.0       +53.6
+``u_tone2``     ``result.tone2`` (out)      +361.1       +16.2
+``u_tone3``     ``sample.tone3`` (in)       +248.6       +136.1
+``u_tone3``     ``configuration.tone3``     +327.2       +47.3
+``u_tone3``     ``result.tone3`` (out)      +353.1       +15.2
+``u_combiner``  ``result.combiner0`` to 3   +207.5       +32.2
+``u_combiner``  ``configuration.combiner``  +369.3       +16.3
+``u_combiner``  ``trace.request`` (in)      +432.2       +53.3
+``u_combiner``  ``trace.answer`` (out)      +346.1       +68.9
+``u_combiner``  ``status.shots`` (out)      +447.8       +93.6
 ==============  ==========================  ===========  ======
 
 Floorplan
@@ -701,11 +701,15 @@ the root of the region's tree. A straight branch would be estimated as a
 straight wire, while the router has to take it round the partitions: the west
 region's branch runs 259 um through channel a and the north strip where a
 straight line is 85 um. The far tones' branches are 271 um long. A leaf whose
-clock pins span more than 40 um along its longer side is cut, in the order of
-its pins, into groups of at most 40 um, each with a copy of the leaf's driver
-at its centre on the same input net, since the builder's clusters do not
-always keep to their diameter (one leaf of channel a spread 21 pins over
-110 um).
+clock pins and driver span more than 40 um along its longer side is cut, in
+the order of its pins, into groups of at most 40 um, each with a copy of the
+leaf's driver at its centre on the same input net, since the builder's
+clusters do not always keep to their diameter (one leaf of channel a spread
+21 pins over 110 um). The builder also splits a region that holds the
+forwarded clock's output buffer into a tree for that buffer and a tree of
+registers without clusters, whose leaves can stand far from their drivers
+(axi_clk's north region had one driver 45 to 82 um west of its 15 pins), so
+every leaf net of the builder is taken.
 
 The trees are balanced at SS in a session of that corner alone. The regions of
 each clock are first brought to the latest of them, then the branches at the

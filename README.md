@@ -12,8 +12,8 @@ and reads the 1,024-bin trace over AXI4-Lite on the north edge.
 
 ![routed top](doc/images/otdr_top_routed.png)
 
-The routed top of run 64, the current RTL, whose sign-off failed on clock slew
-(373.4 x 185.8 um): the combiner at the
+The routed top of run 65, the current design (373.4 x 185.8 um): the
+combiner at the
 west over both tone rows, the four tones in two rows and two columns, the
 bottom row mirrored, with the strips and channels between them. The pink
 stripes are the partitions' reserved M6 bands, one across each tone and two
@@ -27,61 +27,56 @@ passed every level's sign-off, the release bars, flat timing and every
 project check in one `make signoff` from a clean clone; the figures of that
 run describe commit 632ffe6 only.
 
-**The current commit mends the AXI slave, which now acts on a transfer only at
-its handshake (record `runs/fourteenth_round.rst`); its top is not signed
-off.** `make signoff` in a clean clone of commit f8d3819 (the RTL and
-partitions of this commit) in an empty build folder, on 2026-12-27, built both
-partitions and passed their full sign-off: run 62 (combiner) and run 63
-(tone), with every figure of runs 59 and 58. Its top stopped in the routed
-repair, which took a hold cell between the reset synchronizer's stages for a
-buffer it could not remove; commit f9bdcc6 mends that and the top's ECO was
-run again in the same folder, and its full sign-off run (run 64) failed the
-clocks check: clock slew at TT of 97.0 ps on 15 of 1,296 register clock pins
-(limit 60), the worst at `u_axi.write_data[4]`, and the record check (5,337
-synthesized cells, 1,250.1 um2 of cells and setup +8.8 ps against run 61's
-5,449, 1,288.3 um2 and +28.9 ps); its other 27 checks passed. The top's,
-flat-timing and hand-off figures below are therefore those of run 61 (commit
-ff0084d, the RTL before the AXI mend), whose RTL differs from this one only in
-the AXI slave's handshake terms. The sign-off pending list (`signoff/pending`)
-is empty.
+**The current design is signed off at every level, with flat timing, but not
+from one clean rebuild (record `runs/fifteenth_round.rst`).** `make signoff`
+in a clean clone of commit f8d3819 in an empty build folder, on 2026-12-27,
+built both partitions of the current design and passed their full sign-off:
+run 62 (combiner) and run 63 (tone), with every figure of runs 59 and 58. In
+the same build folder the top was built again from its clock tree at commit
+f553e92, and its full sign-off run 65, with `--record`, gave SIGNOFF PASS (28
+checks; the clone has no lock to compare, and the lock check passes in the
+working tree). Flat timing on the exports of runs 62, 63 and 65, the hand-off
+and its check, and every project check of `make signoff` passed on that
+build, the flat timing's refusal target once its planted constraint was
+mended (commit bfdb4e2). Later commits change only documents and records. The
+sign-off pending list (`signoff/pending`) is empty.
 
 | level | die, core (um) | utilization at placement, final | full sign-off run | release bars |
 |---|---|---|---|---|
 | `otdr_tone` | 136.8 x 81.0, 134.7 x 78.8 | 53.9%, 57.5% | **PASS**, 26 checks (run 63, clean clone of f8d3819, lock not applicable there; run 57 with `--record`) | **PASS**, 27 checks: mutants 100% of all and 90% of control, lines and branches 100% |
 | `otdr_combiner` | 65.1 x 172.8, 63.0 x 170.6 | 52.4%, 58.2% | **PASS**, 27 checks (run 62, clean clone of f8d3819, lock not applicable there) | **PASS**, 28 checks: mutants 93.3% and 85%, lines 99.5%, branches 98.4% |
-| `otdr_top` | 373.4 x 185.8, 371.2 x 183.6 | not a target (its core includes the partitions) | current RTL: **FAIL**, clock slew at TT 97.0 ps on 15 of 1,296 pins (run 64, which also failed its record check against run 61's figures; its other 27 checks passed, DRC and LVS among them)); RTL before the AXI mend: **PASS**, 29 checks (run 61, with `--record`) | run 61's design: **PASS**, 30 checks: mutants 86.7% of all and 95% of control, lines 99.6%, branches 99.1%; current RTL: lock, design, bench, coverage and mutants pass with the same figures |
+| `otdr_top` | 373.4 x 185.8, 371.2 x 183.6 | not a target (its core includes the partitions) | **PASS**, 28 checks (run 65, with `--record`, lock not applicable in the clone) | **PASS**, 29 checks (run 66, run 65's layout with `--release`, lock not applicable in the clone): mutants 86.7% of all and 95% of control, lines 99.6%, branches 99.1% |
 
 The partitions' figures below come from runs 62 and 63, which repeat those of
-runs 58 and 59; the top's, flat timing's and the hand-off's come from run 61
-and the project's checks on its build (record `runs/thirteenth_round.rst`),
-the RTL before the AXI mend.
+runs 58 and 59; the top's, flat timing's and the hand-off's come from run 65
+and the project's checks on its build (record `runs/fifteenth_round.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, cycles per bin | at most 8 | 8 | bench `workload` (top bench), run 61 |
-| window bins missed | 0 | 0 | bench `workload`, run 61 |
-| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot, also after markers 3 and 13 cycles apart | benches `latency` and `cut`, run 61 |
+| throughput, cycles per bin | at most 8 | 8 | bench `workload` (top bench), run 65 |
+| window bins missed | 0 | 0 | bench `workload`, run 65 |
+| bins aligned across tones | equal latency | `MARKER_LATENCY` 36 in every shot, also after markers 3 and 13 cycles apart | benches `latency` and `cut`, run 65 |
 | ADC pins to tone input registers | 3 cycles, equal for all tones | 3 for every tone, on the RTL and on the final netlists | `make latency`, `make latency-netlist` |
 | tone output to combiner input registers | at most 3, equal for all tones | 2 for every tone, one bin's results together, on the RTL and on the final netlists | `make latency`, `make latency-netlist` |
-| die area | at most 72,000 um2 | 69,355 um2 | sign-off, run 61 |
+| die area | at most 72,000 um2 | 69,355 um2 | sign-off, run 65 |
 | width over height | about 2 | 2.01 | `make check-targets` |
 | plain channels and uncovered core | at most 12 um | 10.8 um widest uncovered region, 11.9 um across the channel east of the combiner | `make check-targets` |
 | setup, tone | 0 or better | +28.2 ps | sign-off, SS, run 63 |
 | hold, tone | 0 or better | +11.0 ps | sign-off, FF, run 63 |
 | setup, combiner | 0 or better | +9.0 ps (estimate) | sign-off, SS, run 62 |
 | hold, combiner | 0 or better | +12.0 ps (estimate) | sign-off, FF, run 62 |
-| setup, top | 0 or better | +28.9 ps | sign-off, SS, run 61 |
-| hold, top | 0 or better | +9.8 ps | sign-off, FF, run 61 |
-| static IR drop | 1.0% per partition, 2.0% top | tone 0.65%, combiner 0.80%, top 1.10% | sign-off, runs 63, 62 and 61 |
-| clock slew at TT | at most 60 ps | tone 39.9 ps, combiner 39.5 ps, top 45.9 ps | sign-off, runs 63, 62 and 61 |
-| port skew, top | at most 50 ps | 37.2 ps | sign-off, run 61 |
-| slew at SS, top | at most 320 ps | met on every pin | sign-off, run 61 |
+| setup, top | 0 or better | +28.0 ps | sign-off, SS, run 65 |
+| hold, top | 0 or better | +15.6 ps | sign-off, FF, run 65 |
+| static IR drop | 1.0% per partition, 2.0% top | tone 0.65%, combiner 0.80%, top 1.10% | sign-off, runs 63, 62 and 65 |
+| clock slew at TT | at most 60 ps | tone 39.9 ps, combiner 39.5 ps, top 38.5 ps | sign-off, runs 63, 62 and 65 |
+| port skew, top | at most 50 ps | `clk` 11.4 ps; `axi_clk` 22.7 ps, against its own 100 ps | sign-off, run 65 |
+| slew at SS, top | at most 320 ps | met on every pin (worst 271 ps) | sign-off, run 65 |
 | clock skew, combiner | none set | 97.0 ps | sign-off, run 62 |
-| power | none set | tone 15.5 mW, combiner 56.5 mW, top 122.0 mW | sign-off, runs 63, 62 and 61 |
+| power | none set | tone 15.5 mW, combiner 56.5 mW, top 122.0 mW | sign-off, runs 63, 62 and 65 |
 | SLVT share | at most 25% | 0% at every level | `make check-targets` |
 | M6 kept over partitions | a third | every top M6 wire over a partition lies in its bands | `make check-targets` |
-| coverage, mutants | 90%; 85% all, 70% control | passed at every level; lines 99.5% or more, branches 98.4% or more; mutants of all and of control: tone 100% and 90%, combiner 93.3% and 85%, top 86.7% and 95% | runs 63, 62 and 61, the release runs and the top's function run on the current RTL |
-| flat timing | met at SS and FF in both modes | func: setup +11.3 ps at SS, hold +31.9 ps at SS and +9.8 ps at FF; shift, with the registers behind the tones' clock gates timed: setup +873.4 ps at SS, hold +10.1 ps at FF | `make flat-timing` on runs 58, 59 and 61 |
+| coverage, mutants | 90%; 85% all, 70% control | passed at every level; lines 99.5% or more, branches 98.4% or more; mutants of all and of control: tone 100% and 90%, combiner 93.3% and 85%, top 86.7% and 95% | runs 63, 62 and 65, and the release runs |
+| flat timing | met at SS and FF in both modes | func: setup +3.3 ps at SS, hold +31.4 ps at SS and +11.0 ps at FF; shift, with the registers behind the tones' clock gates timed: setup +896.2 ps at SS, hold +11.0 ps at FF | `make flat-timing` on runs 62, 63 and 65 |
 
 A figure marked as an estimate rests on the SRAMs' typical-only timing views
 with a 10% derate (specification, Memories).
@@ -92,8 +87,8 @@ each SRAM already gives, so the drop checks see 50.6 mW of SRAM power in the
 combiner where the specification assumes 28 mW. The run table and the records
 of the runs that decided something are in `runs/`; the bus plan
 (`doc/bus_plan.rst`) gives each segment's repeaters, layers and slacks from
-run 61 and flat timing on runs 58, 59 and 61. The integration notes are in
-`doc/integration.rst`, with the port table of run 61.
+run 65 and flat timing on runs 62, 63 and 65. The integration notes are in
+`doc/integration.rst`, with the port table of run 65.
 
 ### Hand-off
 
@@ -108,9 +103,9 @@ gives each file's size, SHA-256, run and commit; release 1.0's is committed as
 `runs/release_manifest.tsv`. `make check-handoff` reads the views back in
 fresh sessions: the LEFs with the kit's, the top timed from the partitions'
 views against flat timing, and the GDS cell names and sizes against the LEFs.
-On the build of runs 58, 59 and 61 the hand-off was written and its check
-passed, with the top timed from the partitions' views at setup +28.9 ps at SS
-and hold +9.8 ps at FF, where flat timing reads +11.3 and +9.8 ps. That
+On the build of runs 62, 63 and 65 the hand-off was written and its check
+passed, with the top timed from the partitions' views at setup +28.0 ps at SS
+and hold +15.6 ps at FF, where flat timing reads +3.3 and +11.0 ps. That
 hand-off is not a release, so its manifest is not committed.
 
 ### Closed
@@ -154,14 +149,13 @@ hand-off is not a release, so its manifest is not committed.
   the divided `axi_clk` as sign-off does (-12.9 ps in run 45, +31.1 ps since
   run 46).
 - Flat timing at SS and FF in both modes, and every bus segment, in release
-  1.0 and on runs 58, 59 and 61.
+  1.0 and on runs 62, 63 and 65.
 - Hand-off views with their manifest, loaded back by `make check-handoff`.
-  On runs 58, 59 and 61 the top timed from the partitions' views reads setup
-  +28.9 ps at SS and hold +9.8 ps at FF where flat timing reads +11.3 and
-  +9.8 ps. The worst flat setup path lies inside the combiner, which its view
-  does not show.
+  On runs 62, 63 and 65 the top timed from the partitions' views reads setup
+  +28.0 ps at SS and hold +15.6 ps at FF where flat timing reads +3.3 and
+  +11.0 ps (Open gives the worst setup path).
 - Latency evidence: `make latency` on the RTL and `make latency-netlist` on
-  the final netlists of runs 58, 59 and 61 give 3 cycles from the ADC pins to
+  the final netlists of runs 62, 63 and 65 give 3 cycles from the ADC pins to
   every tone's input register and 2 from every tone's output register to the
   combiner's input register.
 - Shot boundaries (record `runs/twelfth_round.rst`): every stage of a tone
@@ -184,7 +178,13 @@ hand-off is not a release, so its manifest is not committed.
   the transfer's handshake. The top bench's run `reset_axi` cuts a write, a
   START, a register read and a trace read before their handshakes with
   `axi_aresetn`; it fails on the RTL before the mend (35 errors) and passes
-  now.
+  now. The top of the mended RTL is signed off in run 65.
+- The top's `axi_clk` tree (record `runs/fifteenth_round.rst`): the forwarded
+  clock's output buffer made the tree builder split the north region into a
+  macro tree and an H-tree of registers without clusters, one of whose leaves
+  had its driver 45 to 82 um from its 15 pins (clock slew at TT 97.0 ps in
+  run 64). The tree script's long-leaf step now takes every leaf net of the
+  builder and counts the driver in a leaf's span: 38.5 ps in run 65.
 - The top of the design before the AXI mend (record
   `runs/thirteenth_round.rst`): a net that an earlier session of the routed
   repair left with neither wires nor guides gets guides over its pins ahead of
@@ -198,22 +198,15 @@ hand-off is not a release, so its manifest is not committed.
   about 60% of their wire on M2 to M4 (bus plan, Repeaters and layers) where
   the bus plan routes them in the reserved M6 bands; the flow gives them no
   layer assignment. Timing and slew are met with them as routed.
-- The top of the current RTL has no passing sign-off run (record
-  `runs/fourteenth_round.rst`): its layout was routed through the ECO at
-  commit f9bdcc6 (setup +8.8 ps at SS, hold +16.9 ps at FF and 0 router
-  violations in the flow's last reading), and its full sign-off run 64 failed
-  the clock slew at TT: 97.0 ps on 15 of 1,296 register clock pins, the worst
-  at `u_axi.write_data[4]`, against 60 ps. The routed repair had read 112.5 ps
-  at SS on the `axi_clk` leaf net `clknet_3_3__leaf_axi_clk_north_regs` and
-  upsized its driver. The 15 pins are that net's loads: a session on the final
-  database shows its driver (`BUFx24_ASAP7_75t_L`) at x = 95.3 um and its
-  loads spread to x = 176.0 um along the north strip, one leaf 81 um long.
-  `make flat-timing-eco`, on the flow's own final databases, passes every
-  session (setup +8.8 ps at SS, hold +11.0 ps at FF), and the top's scan
-  shift, `xcheck`, `latency-netlist` and `check-targets` pass on this layout.
-  The flat timing on sign-off exports, the hand-off, the port table, the bus
-  plan and the port budgets are still those of run 61's design, and no `make
-  signoff` of this commit has run to its end.
+- No `make signoff` of the current commit has run from a clean clone to its
+  end. The partitions of runs 62 and 63 come from such a run of commit
+  f8d3819, whose partitions are those of the current commit; the top was then
+  built again from its clock tree in the same build folder (run 65).
+- The flat timing's worst setup path at SS, +3.3 ps, runs from the top's
+  `register_rst_n` to the reset register behind `u_tone3`'s `rst_n` pin,
+  where the top's sign-off, timed from the tone's view, reads +55.1 ps at
+  that pin: the tone's view is about 52 ps optimistic on its reset input at
+  SS. The cause was not examined; the flat figure meets the target.
 - The placement script does not keep a reset synchronizer's stages together:
   it pulled each first stage to its port in the thirteenth round's build and
   left them 6.0 and 6.5 um from their second stages in the fourteenth's. The
@@ -221,7 +214,7 @@ hand-off is not a release, so its manifest is not committed.
 - The routed repair's second route, for nets that left wires below M5 inside
   a partition, destroys their wires, but the incremental global route does
   not count that as a change, so the router draws them again on their old
-  guides: in run 61, 41 of the 42 nets kept such wires. Sign-off's DRC and
+  guides: in run 65, 50 of the 53 nets kept such wires. Sign-off's DRC and
   LVS pass with them.
 - Two control mutants of the tone survive its own bench: a comb gate's
   reset term in `tone_cic.sv`, whose registers feed a difference that runs
@@ -275,9 +268,9 @@ numpy runs the model, and pytest its tests.
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
 The CI script (`.ci/run`, which installs its packages and calls `make test`)
-took 22.5 minutes on a fresh clone of commit 977ffbe with an empty `build/`
-and an empty home folder, at low priority beside the partitions' layout and
-sign-off (15 cores, 2026-12-27). The top bench's 12 runs took 46 s together
+took 28.5 minutes on a fresh clone of commit f553e92 with an empty `build/`
+and an empty home folder, at low priority beside the top's detailed route
+(15 cores, 2026-12-27). The top bench's 12 runs took 46 s together
 in the top's function run on the current RTL, over the 40 s that `signoff`
 asks of a bench. `build/`
 holds every result and may be a link to a cache folder. A stage reruns only
