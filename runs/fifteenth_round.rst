@@ -150,10 +150,23 @@ the same on the two far tones::
       3.2    55.1  register_rst_n$_SDFFE_PP0P_ to u_tone3/reset_n$_DFF_P_
      10.1    61.9  register_rst_n$_SDFFE_PP0P_ to u_tone2/reset_n$_DFF_P_
 
-Inside the tone, the reset input passes a port buffer and a hold delay cell
-(``HB4xp67_ASAP7_75t_R``, 132.7 ps at SS in the flat path) before its
-register. Why the view reads about 52 ps more slack on that input was not
-examined.
+A flat session of the same exports at SS (``report_checks -fields {slew
+cap}`` on that endpoint) shows the reset reaching the tone's pin with a slew
+of 98.6 ps, and, inside the tone, a hold delay cell and a port buffer before
+the register::
+
+     Cap   Slew  Delay   Time   Description
+    12.8   76.6   68.3 1278.7 ^ place1276/Y (BUFx3_ASAP7_75t_R)
+           98.6   22.4 1301.2 ^ u_tone3/hold2558/A (HB4xp67_ASAP7_75t_R)
+     0.6   30.9  110.3 1411.4 ^ u_tone3/hold2558/Y (HB4xp67_ASAP7_75t_R)
+     4.6   41.2   46.0 1457.5 ^ u_tone3/input2184/Y (BUFx2_ASAP7_75t_R)
+           41.8    3.0 1460.5 ^ u_tone3/reset_n$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The view gives ``rst_n`` a scalar setup check (-86.9 ps rising), taken at an
+ideal edge, so the slower edge at the pin is not seen. The views' input hold
+checks are known to leave out the derate on the partition's clock path
+(README, Open); whether the setup checks do too, and how much of the 52 ps
+each cause gives, was not measured.
 
 Flat timing's refusal
 ---------------------
@@ -188,8 +201,8 @@ the clean clone of commit f8d3819 (fourteenth round), whose partition RTL and
 flow equal this commit's, and only the top's stages from its clock tree on
 ran again here. The hand-off and the project checks were started by hand in
 the order that ``make signoff`` gives them. The tone's view reads about 52 ps
-more setup slack on its reset input than flat timing, for a cause not yet
-examined. The placement script still does not keep a reset synchronizer's
+more setup slack on its reset input than flat timing; the parts of that
+figure were not measured. The placement script still does not keep a reset synchronizer's
 stages together, and the routed repair's second route left 50 of 53 nets
 with wires below M5 inside a partition (DRC and LVS pass). No locked limit
 was found to misstate the requirements.

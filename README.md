@@ -206,7 +206,12 @@ hand-off is not a release, so its manifest is not committed.
   `register_rst_n` to the reset register behind `u_tone3`'s `rst_n` pin,
   where the top's sign-off, timed from the tone's view, reads +55.1 ps at
   that pin: the tone's view is about 52 ps optimistic on its reset input at
-  SS. The cause was not examined; the flat figure meets the target.
+  SS. In flat timing the reset reaches the pin with 98.6 ps of slew, and the
+  tone's hold delay cell behind the pin takes 110.3 ps. The view's checks are
+  scalars taken at an ideal edge, and its input hold checks leave out the
+  derate on the tone's clock path (item below); whether its setup checks do
+  too, and how much of the 52 ps each cause gives, was not measured. The
+  flat figure meets the target.
 - The placement script does not keep a reset synchronizer's stages together:
   it pulled each first stage to its port in the thirteenth round's build and
   left them 6.0 and 6.5 um from their second stages in the fourteenth's. The
