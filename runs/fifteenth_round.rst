@@ -190,8 +190,9 @@ CI
 
 ``.ci/run`` on a fresh clone of commit f553e92, with an empty build folder
 and an empty home folder, at low priority beside the top's detailed route:
-passed in 1,707 s (28.5 minutes). Later commits change the flat timing's
-refusal target, which CI does not run, and documents.
+passed in 1,707 s (28.5 minutes). On a fresh clone of commit 2cfba8d (the
+refusal target and the documents), with the machine otherwise idle, it passed
+in 1,413 s (23.6 minutes).
 
 Not done
 --------

@@ -273,9 +273,8 @@ numpy runs the model, and pytest its tests.
 | `python3 model/make_cases.py` | writes the bench's cases again |
 
 The CI script (`.ci/run`, which installs its packages and calls `make test`)
-took 28.5 minutes on a fresh clone of commit f553e92 with an empty `build/`
-and an empty home folder, at low priority beside the top's detailed route
-(15 cores, 2026-12-27). The top bench's 12 runs took 46 s together
+took 23.6 minutes on a fresh clone of commit 2cfba8d with an empty `build/`
+and an empty home folder, on 15 otherwise idle cores (2026-12-27). The top bench's 12 runs took 46 s together
 in the top's function run on the current RTL, over the 40 s that `signoff`
 asks of a bench. `build/`
 holds every result and may be a link to a cache folder. A stage reruns only
